@@ -1,0 +1,311 @@
+..
+   =============================================================================
+   plan.rst : bucket engine specification and implementation plan
+   =============================================================================
+
+=====================================
+bucket_engine design specification
+=====================================
+
+1 Function
+==========
+
+The bucket engine accumulates points of the BLS12-377 G1 curve into 128
+buckets with affine additions. It is one of 64 engines in the column of the
+multi-scalar multiplication unit, between the point-distribution network on
+the west and the bucket-reduction unit on the east. Each engine owns 128 of
+the 8,192 buckets of a 13-bit window.
+
+Affine addition needs one field inversion for each pair. The engine gathers up
+to 64 independent pairs into a batch and shares one inversion between them
+(Montgomery's simultaneous inversion). A forward pass forms prefix products of
+the x-differences, the inverse of the last product is taken once, and a
+backward pass recovers the inverse of every difference. Lambda, x3 and y3
+follow for each pair. The behaviour at the ports, the batch rules and the
+registers are given in the interface specification (doc/interface.rst). This
+document gives the implementation that meets them.
+
+All arithmetic is over the 377-bit base field p in Montgomery form with
+R = 2^384. Every unit result is fully reduced and bit-exact to the reference
+model (model/engine.py). p = 1 mod 2^46, so the Montgomery quotient digit is
+the negated low digit of the accumulator and needs no multiplication. The
+reduction is the word-level Montgomery method of "Hardware Design of K'RED
+Modular Multiplication Algorithm Used in Number Theoretic Transform for Post
+Quantum Cryptography and Homomorphic Encryption", Section 5.1.2
+(Algorithm 15), applied digit-serially.
+
+2 Block diagram
+===============
+
+The units and their instances are listed in the following table.
+
+=================== ============================ ===============================================
+Unit                Instances                    Function
+=================== ============================ ===============================================
+mont_mul            u_mul0, u_mul1               digit-serial Montgomery product
+mod_addsub          u_addsub                     a + b or a - b mod p, three stages
+gcd_inverter        u_inverter                   binary extended Euclidean inverse
+collision_filter    u_filter                     stored and in-batch flags, entry tables
+batch_sequencer     u_sequencer                  batch schedule, memory access, global stall
+point_port          u_point_port                 point assembly, range check, pt_ready
+bucket_port         u_bucket_port                two-beat skid buffer on the east port
+ring_node           u_ring_node                  register ring node and clock crossings
+reset_sync          u_reset_sync,                reset synchronizers of clk and ring_clk
+                    u_ring_reset_sync
+sram_256x128        u_bucket_ram0..2,            nine 256 x 128 SRAMs (fakeram_256x128)
+                    u_bank0_ram0..2,
+                    u_bank1_ram0..2
+=================== ============================ ===============================================
+
+3 Arithmetic units
+==================
+
+3.1 Montgomery multiplier
+-------------------------
+
+The multiplier is digit-serial with a digit of d bits (DIGIT_BITS in
+rtl/engine_params.vh). It takes 384/d digit cycles. Each cycle adds one
+digit of A times B and the quotient terms to a carry-save accumulator of 386
+columns and shifts it right by d. Because p = 1 + 2^46 p_h, the quotient term
+q p is split into q at the low digit, which clears it in the same cycle, and
+q p_h, which is added one cycle later at column 46 - d. The split is exact for
+d up to 23 and keeps the quotient loop inside the low digit. The operand and
+quotient digits are registered in one copy for each quarter of the columns.
+
+The product latency counts one cycle of SRAM read, one of operand load, one
+of digit copy, 384/d digit cycles, one for the last delayed term and three
+for the carry resolve in two halves and the conditional subtraction of p. The
+following table gives it for the allowed digit widths.
+
+====== ============== ========================
+d      Digit cycles   Latency L (cycles)
+====== ============== ========================
+2      192            199
+3      128            135
+4      96             103
+6      64             71
+====== ============== ========================
+
+The specification's bound is 384/d + 8 cycles, one more than the table.
+
+3.2 Adder-subtractor
+--------------------
+
+mod_addsub forms a + b or a - b together with the result corrected by p and
+selects the reduced one. It has three stages, the low half, the high half and
+the select, which is registered at mid-height, and takes one operation a
+cycle.
+
+3.3 Inverter
+------------
+
+gcd_inverter runs the binary extended Euclidean algorithm on u = P and
+v = p with coefficients x1 = 1 and x2 = 0. A step halves an even operand, or
+subtracts the smaller from the larger and halves the even difference, with
+the matching coefficient update ((x1 - x2) / 2 mod p). Every step halves u v
+at least once, so 754 steps bound a run. Random operands take 490 to 575. A
+step takes three cycles, because the decision (sign and parity) is registered
+at mid-height before it is applied to all 1,536 bits of u, v, x1 and x2 over
+the full height. A run past 754 steps ends with an error. The result
+P^-1 R^-1 is brought into Montgomery form by one product with R^3 mod p.
+
+4 Memories
+==========
+
+Every memory holds 384-bit words striped over three SRAMs, where SRAM k
+holds bits 128k + 127 to 128k, so a coordinate is read or written in one
+cycle. The following table lists them.
+
+================ ====================== ===================== ==========================================
+Memory           Instances              Address               Contents
+================ ====================== ===================== ==========================================
+Bucket memory    u_bucket_ram0..2       bucket, coordinate    x and y of each stored sum
+Bank 0           u_bank0_ram0..2        entry, field          x2, y2, dx (later the inverse), prefix
+Bank 1           u_bank1_ram0..2        entry, field          as bank 0
+================ ====================== ===================== ==========================================
+
+Each memory has one port. The fill path, the first-point store and the
+deferral copy take priority over the compute, which then stalls. Read data
+that returns during a stall is caught in a skid register for each memory,
+which the stall does not freeze.
+
+5 Batch schedule
+================
+
+The pairs of a batch are split into two prefix chains, the even pairs on
+u_mul0 and the odd pairs on u_mul1. The schedule of a full batch at d = 4 is
+given in the following table, in product latencies L.
+
+========== ===================================================== ======
+Phase      Work                                                  L
+========== ===================================================== ======
+Forward    dx = x2 - x1 for each pair, two chains of 31 products 31
+Join       product of the two chain ends                         1
+Inversion  at most 754 steps of three cycles, then the R^3       23
+           product
+Split      inverse of each chain end                             1
+Backward   two products a pair, each chain on its own multiplier 62
+Final      lambda, lambda squared and lambda (x1 - x3), three    96
+           products a pair, 32 pairs a multiplier
+Total      against the limit of 270                              214
+========== ===================================================== ======
+
+The adder-subtractor forms dx, dy, x3 and y3 between products and overlaps
+them with the multipliers. The sequencer follows this fixed schedule with
+entry counters and has no dynamic scheduling.
+
+The throughput figure batch_cycles is the largest, over the batches of a run
+that close on a point, of the cycles from the last beat of the batch's last
+point to its completion. Completion is taken at the first ring response whose
+BATCHES counter includes the batch, so the figure is never shorter than the
+true value. The goal holds batch_cycles / (384/d + 8) to at most 270.
+
+6 Global stall
+==============
+
+The stall is one register in the sequencer. It is set when the compute's
+next access finds its memory port taken, or when the east port's two-beat
+skid buffer has one slot left. It drives only the enables of the clock gates
+of every multiplier, adder, inverter, staging register and schedule register,
+so that all of them freeze in the next cycle. The skid buffer runs on the
+ungated clock and is emptied by bk_ready alone, so the beat that the stall's
+one-cycle lag lets through is never lost or sent twice. The register sits at
+mid-height near the east port and drives a buffer tree to about 250 clock-gate
+enables, at most 210 um each way. No timing exception covers it.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+========== ========== ================ ==========================================
+Clock      Period     Source           Domain
+========== ========== ================ ==========================================
+clk        1.0 ns     port, west       compute, ports pt_* and bk_*, scan 0 to 6
+ring_clk   10.0 ns    port, north      ring node, ports ring_*, scan chain 7
+========== ========== ================ ==========================================
+
+The clocks are asynchronous. LIMIT and FLUSH writes cross into clk by a
+four-phase request and acknowledge handshake with a held payload and two-flop
+synchronizers. The counters, the next limit and the flush state cross back
+as a snapshot that a free-running handshake renews and holds while the ring
+side samples it. The clock enters at mid-height on the west edge and is spread
+by a trunk running north and south. The SRAM clock pins hang on the register
+tree, so that they share the flops' arrival.
+
+7.2 Resets
+----------
+
+Each reset is asserted and released synchronously through a two-flop
+synchronizer of its own domain, built from non-scan flops without an
+asynchronous clear, and bypassed in test mode. All other flops use a
+synchronous reset from it, because the ASAP7 scan flops have no asynchronous
+reset. Assertion is synchronized too, so that pt_ready, bk_valid and the ring
+outputs, which the synchronized reset gates directly, change only at clock
+edges and never reach a running neighbour inside its setup window.
+
+The minimum reset lengths follow from what each reset must clear, as the
+following table shows.
+
+============ ====================== =================================================
+Reset        Minimum length         Derivation
+============ ====================== =================================================
+rst_n        8 clk and 5 ring_clk   2 synchronizer cycles, 1 cycle of synchronous
+                                    reset, margin for the release; 3 ring_clk cycles
+                                    for the ring side to see the reset and cancel a
+                                    crossing command, 2 for the cancel to settle
+ring_rst_n   4 ring_clk             2 synchronizer cycles, 1 cycle of reset, 1 for
+                                    the command request to fall and be seen by clk
+============ ====================== =================================================
+
+7.3 Modes
+---------
+
+In mode func both clocks run at their periods and test_mode and scan_en are
+0. In mode shift both clocks run at 100 MHz, scan_en and test_mode are 1,
+clock gates pass the clock, and the reset synchronizers are bypassed. Scan is
+full, with eight chains running north to south, chains 0 to 6 on clk and
+chain 7 on ring_clk, stitched by location after the first global placement.
+No chain ends on a synchronizer's first stage.
+
+8 Floorplan
+===========
+
+The outline is 4:1 north to south. Its area is the standard-cell area of the
+first full synthesis plus the area of the nine SRAMs (9 x 16.72 x 84 um =
+12,640 um2), at a starting utilization of 52%. The planned 9,300 um2 of cells
+gives 42,200 um2, about 104 by 416 um. The outline is fixed from the measured
+area at RTL freeze.
+
+The datapath is bit-sliced along the north-south axis with bit 0 at the
+south. A 384-bit register runs the full height at about 1.05 um a bit, so
+SRAM k of every memory sits beside bits 128k to 128k + 127 and its read data
+crosses only the narrow width. Bank 0 and bank 1 line the west edge as two
+columns of three SRAMs, mirrored so that their pins face east, with a pin
+channel between the columns. The bucket memory lines the east edge as one
+column of three SRAMs with its pins facing west. The multipliers, the
+adder-subtractor and the inverter fill the middle channel, with the quotient
+logic at the south end. The sequencer, the stall register and the collision
+filter sit at mid-height.
+
+The pins by interface are listed in the following table.
+
+==================================== ======= ====================================
+Ports                                Edge    Place
+==================================== ======= ====================================
+clk, rst_n, pt_*                     west    gap between SRAMs nearest mid-height
+bk_*                                 east    gap between SRAMs nearest mid-height
+ring_clk, ring_rst_n, ring_in_*,     north   spread along the edge
+test_mode, scan_en, scan_in
+ring_out_*, scan_out                 south   spread along the edge
+==================================== ======= ====================================
+
+The grid uses rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and
+M9, with supply pins on M9 straps that run the full height. Every SRAM's M4
+supply pins are crossed by M5 straps. Signals route on M1 to M7.
+
+9 Timing budgets
+================
+
+The critical paths and their planned budgets at SS are given in the following
+table.
+
+=============== =========================================================== =========
+Path            Structure                                                   Plan
+=============== =========================================================== =========
+Quotient        low digit of the accumulator, d-bit add, negate             300 ps
+Digit broadcast digit copy register to 96 columns, partial products,        500 ps
+                compressor, accumulator
+Digit copy      digit source to the farthest copy, about 300 um             250 ps
+Stall           stall register, buffer tree, clock-gate enable              600 ps
+SRAM read       clock to rd_out (240 ps with the 10% derate), 60 um,        400 ps
+                skid or capture register
+Inverter step   192-bit subtraction and compare, then the registered        600 ps
+                decision across the full height
+=============== =========================================================== =========
+
+Port budgets count from the mean clock arrival at the registers: 500 ps each
+way on the west, 450 ps on the east and 4 ns on the ring, with a BUFx4 driver
+and 5 fF load at every port. Uncertainty is 30 ps for setup and 10 ps for
+hold, with 5% derates on cells and nets and 10% on the SRAM, whose view is
+typical only.
+
+10 Size
+=======
+
+The planned size is about 50,000 cells at d = 4: 21,000 in the two
+multipliers, 9,500 in the inverter, 3,800 in the adder-subtractor, 3,000 in
+the staging registers, 3,000 in the filter, sequencer, ports and ring, and
+about 11,000 flops. The first synthesis counts the cells, and DIGIT_BITS is
+then set to the allowed value nearest 50,000. The locked cell limit of
+100,000 is a ceiling against a runaway netlist.
+
+11 Power
+========
+
+Static IR drop must stay within 3% of the supply on each rail at the
+workload's power, with 3 mW assumed for each SRAM. SLVT cells are at most
+25% of the cells, to keep 64 copies inside the chip's leakage budget.
