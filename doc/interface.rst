@@ -82,8 +82,9 @@ Beat  Contents
 ===== ================================================================
 
 A record whose x or y is not below p is dropped after its last beat and
-counted in DROPS. No reduced result could be formed from it. A dropped record
-leaves no other trace.
+counted in DROPS. No reduced result could be formed from it. Apart from
+the hold of its last beat (section 3.3), a dropped record leaves no other
+trace.
 
 3.3 When pt_ready is low
 ------------------------
@@ -154,6 +155,7 @@ point has arrived, the filter takes one of three decisions, in this order.
 1. Deferred, if its bucket has an entry in the open batch, or if the open
    batch already holds as many pairs as its batch limit. The point is written
    into the open bank as a deferred entry, and DEFERRALS is incremented.
+   A deferred entry that is deferred again during a copy counts again.
 2. Stored, if its bucket is empty and has no entry in either batch. The point
    becomes the bucket's sum at once. It takes no bank entry.
 3. Otherwise it is a pair entry of the open batch. It counts toward the batch
@@ -185,7 +187,9 @@ from the next batch that starts filling. At the start of the computation the bat
 copied into the other bank, which becomes the open bank, and they pass the
 filter again in their order of arrival, ahead of new points. A batch does not
 close while the copy runs. When the copy ends the close conditions are
-checked once.
+checked once. If the copy itself closes the batch, no bank is open, and
+pt_ready stays 0 until the computing batch has completed and the closed batch
+has started with its own copy.
 
 The batches that a point stream forms follow from the stream alone, with one
 exception. When an exception of the computing batch empties a bucket, a new
@@ -205,7 +209,8 @@ and a backward pass that recovers each inverse. It then forms lambda, x3 and
 y3 for each pair and writes the sums back into the bucket memory. A batch of
 64 pairs finishes within 270 product latencies (384/d + 8 cycles each, d the
 multiplier digit width) of the last beat of its last point. The batch is
-then complete and BATCHES is incremented. Empty batches are not counted.
+then complete and BATCHES is incremented. Every batch that closed with an
+entry counts, even if all its pairs became stores or exceptions.
 
 5.4 Exceptions
 --------------
@@ -316,7 +321,7 @@ Address Name            Access Reset    Function
 0x03    DIGITS          R      d        multiplier digit width
 0x08    BATCHES_LO      R      0        batches completed, bits 15:0
 0x09    BATCHES_HI      R      0        bits 31:16 of the last low half read
-0x0A    DEFERRALS_LO    R      0        points deferred, bits 15:0
+0x0A    DEFERRALS_LO    R      0        deferral decisions, bits 15:0
 0x0B    DEFERRALS_HI    R      0        bits 31:16 of the last low half read
 0x0C    EXCEPTIONS_LO   R      0        pairs that left as exceptions, bits 15:0
 0x0D    EXCEPTIONS_HI   R      0        bits 31:16 of the last low half read
