@@ -1,0 +1,134 @@
+// =============================================================================
+// memory_arbiter.v : memory port priority and read capture registers
+// =============================================================================
+
+module memory_arbiter (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         open_bank,
+
+    // Fill path, into the open bank
+    input  wire         fill_write,
+    input  wire [1:0]   fill_sram,
+    input  wire         fill_field,
+    input  wire [5:0]   fill_slot,
+    input  wire [127:0] fill_data,
+
+    // Store and copy jobs
+    input  wire         job_bank_request,
+    input  wire         job_bank_select,
+    input  wire         job_bank_write,
+    input  wire [7:0]   job_bank_address,
+    input  wire         job_bucket_request,
+    input  wire         job_bucket_write,
+    input  wire [7:0]   job_bucket_address,
+    input  wire         job_source_bank,
+
+    // Compute, on the computing bank and the bucket memory
+    input  wire         compute_bank_request,
+    input  wire         compute_bank_write,
+    input  wire [7:0]   compute_bank_address,
+    input  wire         compute_bucket_request,
+    input  wire         compute_bucket_write,
+    input  wire [7:0]   compute_bucket_address,
+    input  wire [383:0] compute_write_data,
+
+    // SRAM pins, three SRAMs a memory
+    output wire [2:0]   bank0_enable,
+    output wire         bank0_write,
+    output wire [7:0]   bank0_address,
+    output wire [383:0] bank0_write_data,
+    input  wire [383:0] bank0_read_data,
+    output wire [2:0]   bank1_enable,
+    output wire         bank1_write,
+    output wire [7:0]   bank1_address,
+    output wire [383:0] bank1_write_data,
+    input  wire [383:0] bank1_read_data,
+    output wire         bucket_enable,
+    output wire         bucket_write,
+    output wire [7:0]   bucket_address,
+    output wire [383:0] bucket_write_data,
+    input  wire [383:0] bucket_read_data,
+
+    // Captured read data
+    output wire [383:0] bank0_capture,
+    output wire [383:0] bank1_capture,
+    output wire [383:0] bucket_capture
+);
+
+    `include "engine_params.vh"
+
+    reg  [383:0] bank0_capture_q;
+    reg  [383:0] bank1_capture_q;
+    reg  [383:0] bucket_capture_q;
+    reg          bank0_read_q;
+    reg          bank1_read_q;
+    reg          bucket_read_q;
+
+    wire [2:0] fill_mask = (fill_sram == 2'd0) ? 3'b001 : ((fill_sram == 2'd1) ? 3'b010 : 3'b100);
+    wire [7:0] fill_address = {fill_slot, 1'b0, fill_field};
+
+    // -------------------------------------------------------------------------
+    // Bank 0
+    // -------------------------------------------------------------------------
+    wire bank0_fill = fill_write & ~open_bank;
+    wire bank0_job = job_bank_request & ~job_bank_select;
+    wire bank0_compute = compute_bank_request & open_bank;
+
+    assign bank0_enable = bank0_fill ? fill_mask : {3{bank0_job | bank0_compute}};
+    assign bank0_write = bank0_fill | (bank0_job ? job_bank_write : compute_bank_write);
+    assign bank0_address = bank0_fill ? fill_address : (bank0_job ? job_bank_address : compute_bank_address);
+    assign bank0_write_data = bank0_fill ? {3{fill_data}} : (bank0_job ? bank1_capture_q : compute_write_data);
+
+    // -------------------------------------------------------------------------
+    // Bank 1
+    // -------------------------------------------------------------------------
+    wire bank1_fill = fill_write & open_bank;
+    wire bank1_job = job_bank_request & job_bank_select;
+    wire bank1_compute = compute_bank_request & ~open_bank;
+
+    assign bank1_enable = bank1_fill ? fill_mask : {3{bank1_job | bank1_compute}};
+    assign bank1_write = bank1_fill | (bank1_job ? job_bank_write : compute_bank_write);
+    assign bank1_address = bank1_fill ? fill_address : (bank1_job ? job_bank_address : compute_bank_address);
+    assign bank1_write_data = bank1_fill ? {3{fill_data}} : (bank1_job ? bank0_capture_q : compute_write_data);
+
+    // -------------------------------------------------------------------------
+    // Bucket memory
+    // -------------------------------------------------------------------------
+    assign bucket_enable = job_bucket_request | compute_bucket_request;
+    assign bucket_write = job_bucket_request ? job_bucket_write : compute_bucket_write;
+    assign bucket_address = job_bucket_request ? job_bucket_address : compute_bucket_address;
+    assign bucket_write_data = job_bucket_request ? (job_source_bank ? bank1_capture_q : bank0_capture_q) : compute_write_data;
+
+    // -------------------------------------------------------------------------
+    // Capture registers on the free-running clock
+    // -------------------------------------------------------------------------
+    // They load only in the cycle after a read, so data that returns while
+    // the compute is stalled waits here until it is used.
+    always @(posedge clk) begin
+        if (rst) begin
+            bank0_read_q <= 1'b0;
+            bank1_read_q <= 1'b0;
+            bucket_read_q <= 1'b0;
+        end else begin
+            bank0_read_q <= bank0_enable[0] & ~bank0_write;
+            bank1_read_q <= bank1_enable[0] & ~bank1_write;
+            bucket_read_q <= bucket_enable & ~bucket_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (bank0_read_q)
+            bank0_capture_q <= bank0_read_data;
+        if (bank1_read_q)
+            bank1_capture_q <= bank1_read_data;
+        if (bucket_read_q)
+            bucket_capture_q <= bucket_read_data;
+    end
+
+    assign bank0_capture = bank0_capture_q;
+    assign bank1_capture = bank1_capture_q;
+    assign bucket_capture = bucket_capture_q;
+
+endmodule

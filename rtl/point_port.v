@@ -1,0 +1,140 @@
+// =============================================================================
+// point_port.v : west point input, beat assembly and range check
+// =============================================================================
+
+module point_port (
+    input  wire         clk,
+    input  wire         rst,
+
+    input  wire         pt_valid,
+    output wire         pt_ready,
+    input  wire [63:0]  pt_data,
+
+    input  wire         fill_block,
+    input  wire         close_hold,
+    input  wire         flush_pending,
+
+    output wire         fill_write,
+    output wire [1:0]   fill_sram,
+    output wire         fill_field,
+    output wire [127:0] fill_data,
+
+    output wire         record_done,
+    output wire         record_dropped,
+    output wire [6:0]   record_bucket,
+    output wire         mid_record,
+    output wire [31:0]  drop_count
+);
+
+    `include "engine_params.vh"
+
+    localparam [3:0] LAST_BEAT = 4'd12;
+
+    reg         ready_q;
+    reg         beat_valid_q;
+    reg  [3:0]  beat_q;
+    reg  [3:0]  count_q;
+    reg  [63:0] data_q;
+    reg  [63:0] hold_q;
+    reg  [6:0]  bucket_q;
+    reg         below_q;
+    reg         x_below_q;
+    reg  [31:0] drop_count_q;
+
+    wire accept = pt_valid & ready_q & ~rst;
+
+    // -------------------------------------------------------------------------
+    // Beat counter and ready
+    // -------------------------------------------------------------------------
+    wire [3:0] count_next = accept ? ((count_q == LAST_BEAT) ? 4'd0 : count_q + 4'd1) : count_q;
+    wire       last_taken = accept & (count_q == LAST_BEAT);
+    wire       last_settle = beat_valid_q & (beat_q == LAST_BEAT);
+    wire       hold_last = (count_next == LAST_BEAT) & close_hold;
+    wire       hold_boundary = (count_next == 4'd0) & flush_pending;
+
+    // The two cycles after a last beat give the filter time to decide, and
+    // pt_ready then follows its registered state.
+    wire ready_next = ~fill_block & ~hold_last & ~hold_boundary & ~last_taken & ~last_settle;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            ready_q <= 1'b0;
+            count_q <= 4'd0;
+            beat_valid_q <= 1'b0;
+        end else begin
+            ready_q <= ready_next;
+            count_q <= count_next;
+            beat_valid_q <= accept;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Beat registers
+    // -------------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (accept) begin
+            data_q <= pt_data;
+            hold_q <= data_q;
+            beat_q <= count_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (beat_valid_q & (beat_q == 4'd0))
+            bucket_q <= data_q[6:0];
+    end
+
+    // -------------------------------------------------------------------------
+    // Range check, one word a beat, least significant first
+    // -------------------------------------------------------------------------
+    wire [2:0]  word_index = (beat_q > 4'd6) ? beat_q[2:0] - 3'd7 : beat_q[2:0] - 3'd1;
+    reg  [63:0] modulus_word;
+
+    always @* begin
+        case (word_index)
+            3'd0:    modulus_word = FIELD_P[63:0];
+            3'd1:    modulus_word = FIELD_P[127:64];
+            3'd2:    modulus_word = FIELD_P[191:128];
+            3'd3:    modulus_word = FIELD_P[255:192];
+            3'd4:    modulus_word = FIELD_P[319:256];
+            default: modulus_word = FIELD_P[383:320];
+        endcase
+    end
+    wire        first_word = (beat_q == 4'd1) | (beat_q == 4'd7);
+    wire        below_carry = first_word ? 1'b0 : below_q;
+    wire        word_below = (data_q < modulus_word) | ((data_q == modulus_word) & below_carry);
+
+    always @(posedge clk) begin
+        if (beat_valid_q & (beat_q != 4'd0))
+            below_q <= word_below;
+        if (beat_valid_q & (beat_q == 4'd6))
+            x_below_q <= word_below;
+    end
+
+    assign record_done = last_settle;
+    assign record_dropped = ~(x_below_q & word_below);
+    assign record_bucket = bucket_q;
+    assign mid_record = (count_q != 4'd0) | last_settle;
+
+    always @(posedge clk) begin
+        if (rst)
+            drop_count_q <= 32'd0;
+        else if (record_done & record_dropped)
+            drop_count_q <= drop_count_q + 32'd1;
+    end
+
+    // -------------------------------------------------------------------------
+    // Bank writes, one SRAM per pair of words
+    // -------------------------------------------------------------------------
+    wire even_beat = beat_valid_q & (beat_q != 4'd0) & ~beat_q[0];
+    wire [3:0] pair_index = (beat_q >> 1) - 4'd1;
+
+    assign fill_write = even_beat;
+    assign fill_sram = (pair_index >= 4'd3) ? pair_index[1:0] - 2'd3 : pair_index[1:0];
+    assign fill_field = (beat_q > 4'd6);
+    assign fill_data = {data_q, hold_q};
+
+    assign pt_ready = ready_q & ~rst;
+    assign drop_count = drop_count_q;
+
+endmodule
