@@ -303,6 +303,10 @@ Status  Name               Meaning
 ======= ================== ===============================================
 
 A write response returns the written data. A refused response returns data 0.
+When several refusals apply, an unknown address or wrong access (3) comes
+first, then the compute reset (1), then a value out of range (3), then busy
+(2). A LIMIT write is in range when its whole 16-bit data field is 1 to 64.
+A FLUSH write with bit 0 clear is done and has no effect.
 
 7.2 Registers
 -------------
@@ -355,8 +359,12 @@ three clk cycles after it rises. It empties every bucket and both banks, sets
 LIMIT to 64, clears the counters, cancels a flush, drops the bucket beats not
 yet taken and a point record in progress, and cancels a ring command still
 crossing (its response already said done). The first beat after the reset is
-beat 0 of a new record. During the reset the ring node refuses the compute
-registers (status 1), and STATUS bit 0 reads 1. The ring keeps running.
+beat 0 of a new record. The ring node sees the reset through a synchronizer
+in ring_clk, so from at most three ring cycles after the reset takes effect
+until it is seen to end, it refuses the compute registers (status 1) and
+STATUS bit 0 reads 1. A command answered done in the ring cycles before the
+reset is seen can still be cancelled by it. The ring keeps running, and the
+counter holding register is cleared.
 
 8.2 Ring reset
 --------------
