@@ -370,8 +370,10 @@ counter holding register is cleared.
 --------------
 
 ring_rst_n must stay low for at least 4 ring_clk cycles with ring_clk
-running. While it is active, ring_out_valid is 0 and words that arrive are
-lost. The compute logic is not affected. A command whose response had already
+running. The reset takes effect two ring_clk cycles after ring_rst_n falls
+(so the words of those cycles still pass) and ends two to three ring_clk
+cycles after it rises. While it is in effect, ring_out_valid is 0 and words
+that arrive are lost. The compute logic is not affected. A command whose response had already
 left is carried out once. The counter holding register is cleared.
 
 8.3 Both resets

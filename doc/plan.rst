@@ -94,7 +94,8 @@ The specification's bound is 384/d + 8 cycles, one more than the table.
 mod_addsub forms a + b or a - b together with the result corrected by p and
 selects the reduced one. It has three stages, the low half, the high half and
 the select, which is registered at mid-height, and takes one operation a
-cycle.
+cycle. Its operands come from registers in the staging logic, so a result
+follows four cycles after its operands are selected.
 
 3.3 Inverter
 ------------
@@ -125,9 +126,11 @@ Bank 1           u_bank1_ram0..2        entry, field          as bank 0
 ================ ====================== ===================== ==========================================
 
 Each memory has one port. The fill path, the first-point store and the
-deferral copy take priority over the compute, which then stalls. Read data
-that returns during a stall is caught in a skid register for each memory,
-which the stall does not freeze.
+deferral copy take priority over the compute, which then stalls. Read data is
+captured by requester, in one register for the compute, one for the store
+and copy jobs and one for the bucket memory. The capture registers run on
+their own read flags, not on the stall, so data that returns during a stall
+is kept.
 
 5 Batch schedule
 ================

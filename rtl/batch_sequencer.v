@@ -33,15 +33,16 @@ module batch_sequencer (
     output reg          inverter_start,
     output reg          addsub_valid,
 
-    // Operand selects
+    // Operand selects, one-hot
     output reg  [1:0]   stage_load,
-    output reg  [1:0]   stage0_select,
-    output reg  [1:0]   stage1_select,
-    output reg  [2:0]   mul0_b_select,
-    output reg  [2:0]   mul1_b_select,
-    output reg  [2:0]   addsub_a_select,
-    output reg  [1:0]   addsub_b_select,
-    output reg  [1:0]   write_select,
+    output reg  [2:0]   stage0_select,
+    output reg  [2:0]   stage1_select,
+    output reg  [4:0]   mul0_b_select,
+    output reg  [3:0]   mul1_b_select,
+    output reg          lane_select,
+    output reg  [3:0]   addsub_a_select,
+    output reg  [2:0]   addsub_b_select,
+    output reg  [2:0]   write_select,
 
     // Memory requests
     output reg          bank_request,
@@ -250,6 +251,7 @@ module batch_sequencer (
     reg         emit_bucket_q;
     reg  [2:0]  emit_word_q;
     reg  [6:0]  emit_tag_q;
+    reg         addsub_issue_q;
     reg         beat_toggle_q;
     reg  [63:0] beat_data_q;
 
@@ -478,14 +480,14 @@ module batch_sequencer (
                         bank_request_next = 1'b1;
                         bank_address_next = {entry, FIELD_Y2};
                     end
-                    5'd5: begin
+                    5'd6: begin
                         bank_request_next = 1'b1;
                         bank_write_next = 1'b1;
                         bank_address_next = {entry, FIELD_DX};
                         write_select_next = WRITE_ADDSUB;
                         zero_check_next = 1'b1;
                     end
-                    5'd7: begin
+                    5'd8: begin
                         if (dx_zero_q) begin
                             phase_next = PHASE_EXCEPTION;
                             tick_next = 5'd0;
@@ -495,7 +497,7 @@ module batch_sequencer (
                             addsub_b_select_next = 2'd1;
                         end
                     end
-                    5'd10: begin
+                    5'd12: begin
                         bank_request_next = 1'b1;
                         bank_write_next = 1'b1;
                         bank_address_next = {entry, FIELD_Y2};
@@ -876,12 +878,12 @@ module batch_sequencer (
                                     addsub_a_select_next = ADD_MUL0 + {2'b00, lane};
                                     addsub_b_select_next = 2'd0;
                                 end
-                                5'd5: begin
+                                5'd6: begin
                                     addsub_valid_next = 1'b1;
                                     addsub_a_select_next = ADD_RESULT;
                                     addsub_b_select_next = 2'd1;
                                 end
-                                5'd8: begin
+                                5'd10: begin
                                     bucket_request_next = 1'b1;
                                     bucket_write_next = 1'b1;
                                     bucket_address_next = {lane_bucket, 1'b0};
@@ -890,17 +892,17 @@ module batch_sequencer (
                                     addsub_a_select_next = ADD_BUCKET;
                                     addsub_b_select_next = 2'd2;
                                 end
-                                5'd11: begin
+                                5'd14: begin
                                     bank_request_next = 1'b1;
                                     bank_write_next = 1'b1;
                                     bank_address_next = {current, FIELD_X2};
                                     write_select_next = WRITE_ADDSUB;
                                 end
-                                5'd12: begin
+                                5'd15: begin
                                     bank_request_next = 1'b1;
                                     bank_address_next = {current, FIELD_X2};
                                 end
-                                5'd14: begin
+                                5'd17: begin
                                     mul_start_next[lane] = 1'b1;
                                     mul0_b_select_next = MUL_CAPTURE;
                                     mul1_b_select_next = MUL_CAPTURE;
@@ -928,7 +930,7 @@ module batch_sequencer (
                                     addsub_a_select_next = ADD_MUL0 + {2'b00, lane};
                                     addsub_b_select_next = 2'd1;
                                 end
-                                5'd5: begin
+                                5'd6: begin
                                     bucket_request_next = 1'b1;
                                     bucket_write_next = 1'b1;
                                     bucket_address_next = {lane_bucket, 1'b1};
@@ -1094,6 +1096,7 @@ module batch_sequencer (
         if (rst) begin
             bank_request <= 1'b0;
             bucket_request <= 1'b0;
+            addsub_issue_q <= 1'b0;
             addsub_valid <= 1'b0;
             mul_start <= 2'b00;
             stage_load <= 2'b00;
@@ -1105,7 +1108,8 @@ module batch_sequencer (
         end else begin
             bank_request <= bank_request_next;
             bucket_request <= bucket_request_next;
-            addsub_valid <= addsub_valid_next;
+            addsub_issue_q <= addsub_valid_next;
+            addsub_valid <= addsub_issue_q;
             mul_start <= mul_start_next;
             stage_load <= stage_load_next;
             inverter_start <= inverter_start_next;
@@ -1121,13 +1125,14 @@ module batch_sequencer (
         bank_address <= bank_address_next;
         bucket_write <= bucket_write_next;
         bucket_address <= bucket_address_next;
-        write_select <= write_select_next;
-        addsub_a_select <= addsub_a_select_next;
-        addsub_b_select <= addsub_b_select_next;
-        mul0_b_select <= mul0_b_select_next;
-        mul1_b_select <= mul1_b_select_next;
-        stage0_select <= stage0_select_next;
-        stage1_select <= stage1_select_next;
+        write_select <= {write_select_next == WRITE_CAPTURE, write_select_next == WRITE_ADDSUB, ~write_select_next[1]};
+        lane_select <= (write_select_next == 2'd1) | (addsub_a_select_next > ADD_MUL0);
+        addsub_a_select <= {addsub_a_select_next >= ADD_MUL0, addsub_a_select_next == ADD_RESULT, addsub_a_select_next == ADD_BUCKET, addsub_a_select_next == ADD_BANK};
+        addsub_b_select <= {addsub_b_select_next[1], addsub_b_select_next == 2'd1, addsub_b_select_next == 2'd0};
+        mul0_b_select <= {mul0_b_select_next[2], mul0_b_select_next == MUL_R3, mul0_b_select_next == MUL_INVERSE, mul0_b_select_next == MUL_STAGE, mul0_b_select_next == MUL_CAPTURE};
+        mul1_b_select <= {mul1_b_select_next[2] | (mul1_b_select_next == MUL_STAGE), mul1_b_select_next == MUL_R3, mul1_b_select_next == MUL_INVERSE, mul1_b_select_next == MUL_CAPTURE};
+        stage0_select <= {3{stage_load_next[0]}} & {stage0_select_next == STAGE_ONE, stage0_select_next == STAGE_CAPTURE, stage0_select_next == STAGE_RESULT};
+        stage1_select <= {3{stage_load_next[1]}} & {stage1_select_next == STAGE_ONE, stage1_select_next == STAGE_CAPTURE, stage1_select_next == STAGE_RESULT};
         emit_bucket_q <= emit_bucket_next;
         emit_word_q <= emit_word_next;
         emit_tag_q <= emit_tag_next;

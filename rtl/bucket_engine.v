@@ -108,13 +108,14 @@ module bucket_engine (
     wire         inverter_busy;
     wire         addsub_valid;
     wire [1:0]   stage_load;
-    wire [1:0]   stage0_select;
-    wire [1:0]   stage1_select;
-    wire [2:0]   mul0_b_select;
-    wire [2:0]   mul1_b_select;
-    wire [2:0]   addsub_a_select;
-    wire [1:0]   addsub_b_select;
-    wire [1:0]   write_select;
+    wire [2:0]   stage0_select;
+    wire [2:0]   stage1_select;
+    wire [4:0]   mul0_b_select;
+    wire [3:0]   mul1_b_select;
+    wire         lane_select;
+    wire [3:0]   addsub_a_select;
+    wire [2:0]   addsub_b_select;
+    wire [2:0]   write_select;
     wire         compute_bank_request;
     wire         compute_bank_write;
     wire [7:0]   compute_bank_address;
@@ -157,8 +158,6 @@ module bucket_engine (
     wire [7:0]   bucket_address;
     wire [383:0] bucket_write_data;
     wire [383:0] bucket_read_data;
-    wire [383:0] bank0_capture;
-    wire [383:0] bank1_capture;
     wire [383:0] bucket_capture;
 
     // -------------------------------------------------------------------------
@@ -187,6 +186,7 @@ module bucket_engine (
     collision_filter u_filter (
         .clk                (clk),
         .rst                (rst),
+        .test_enable        (scan_en),
         .record_done        (record_done),
         .record_dropped     (record_dropped),
         .record_bucket      (record_bucket),
@@ -257,6 +257,7 @@ module bucket_engine (
         .stage1_select     (stage1_select),
         .mul0_b_select     (mul0_b_select),
         .mul1_b_select     (mul1_b_select),
+        .lane_select       (lane_select),
         .addsub_a_select   (addsub_a_select),
         .addsub_b_select   (addsub_b_select),
         .write_select      (write_select),
@@ -279,17 +280,16 @@ module bucket_engine (
         .clk             (clk),
         .enable          (compute_enable),
         .test_enable     (scan_en),
-        .compute_bank    (~open_bank),
         .stage_load      (stage_load),
         .stage0_select   (stage0_select),
         .stage1_select   (stage1_select),
         .mul0_b_select   (mul0_b_select),
         .mul1_b_select   (mul1_b_select),
+        .lane_select     (lane_select),
         .addsub_a_select (addsub_a_select),
         .addsub_b_select (addsub_b_select),
         .write_select    (write_select),
-        .bank0_capture   (bank0_capture),
-        .bank1_capture   (bank1_capture),
+        .bank_capture    (bank_capture),
         .bucket_capture  (bucket_capture),
         .mul0_result     (mul0_result),
         .mul1_result     (mul1_result),
@@ -301,8 +301,7 @@ module bucket_engine (
         .mul1_b          (mul1_b),
         .addsub_a        (addsub_a),
         .addsub_b        (addsub_b),
-        .write_data      (compute_write_data),
-        .bank_capture    (bank_capture)
+        .write_data      (compute_write_data)
     );
 
     // -------------------------------------------------------------------------
@@ -368,6 +367,7 @@ module bucket_engine (
     memory_arbiter u_memory_arbiter (
         .clk                    (clk),
         .rst                    (rst),
+        .test_enable            (scan_en),
         .open_bank              (open_bank),
         .fill_write             (fill_write),
         .fill_sram              (fill_sram),
@@ -404,8 +404,7 @@ module bucket_engine (
         .bucket_address         (bucket_address),
         .bucket_write_data      (bucket_write_data),
         .bucket_read_data       (bucket_read_data),
-        .bank0_capture          (bank0_capture),
-        .bank1_capture          (bank1_capture),
+        .compute_capture        (bank_capture),
         .bucket_capture         (bucket_capture)
     );
 

@@ -5,6 +5,7 @@
 module collision_filter (
     input  wire        clk,
     input  wire        rst,
+    input  wire        test_enable,
 
     // Point port
     input  wire        record_done,
@@ -71,10 +72,8 @@ module collision_filter (
     reg  [BUCKET_COUNT-1:0] stored_q;
     reg  [BUCKET_COUNT-1:0] in_batch0_q;
     reg  [BUCKET_COUNT-1:0] in_batch1_q;
-    reg  [6:0]              table_bucket0 [0:BANK_ENTRIES-1];
-    reg  [6:0]              table_bucket1 [0:BANK_ENTRIES-1];
-    reg  [BANK_ENTRIES-1:0] table_deferred0;
-    reg  [BANK_ENTRIES-1:0] table_deferred1;
+    wire [BANK_ENTRIES*8-1:0] table0;
+    wire [BANK_ENTRIES*8-1:0] table1;
 
     // -------------------------------------------------------------------------
     // Bank roles and counts
@@ -120,8 +119,9 @@ module collision_filter (
     reg  [5:0] fetch_entry_q;
 
     wire [5:0] lookup_index = copy_active ? copy_cursor_q[5:0] : lookup_entry;
-    wire [6:0] table_bucket = compute_bank ? table_bucket1[lookup_index] : table_bucket0[lookup_index];
-    wire       table_deferred = compute_bank ? table_deferred1[lookup_index] : table_deferred0[lookup_index];
+    wire [7:0] table_entry = compute_bank ? table1[lookup_index*8 +: 8] : table0[lookup_index*8 +: 8];
+    wire [6:0] table_bucket = table_entry[6:0];
+    wire       table_deferred = table_entry[7];
 
     assign lookup_bucket = table_bucket;
     assign lookup_deferred = table_deferred;
@@ -249,18 +249,43 @@ module collision_filter (
     end
 
     // -------------------------------------------------------------------------
-    // Entry tables
+    // Entry tables, one clock gate an entry
     // -------------------------------------------------------------------------
-    always @(posedge clk) begin
-        if (take_entry & ~open_bank_q) begin
-            table_bucket0[open_entries[5:0]] <= decide_bucket;
-            table_deferred0[open_entries[5:0]] <= decide_defer;
+    wire [7:0] table_write_data = {decide_defer, decide_bucket};
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < BANK_ENTRIES; slot = slot + 1) begin : g_slot
+            wire      write_slot = take_entry & (open_entries[5:0] == slot);
+            wire      entry0_clk;
+            wire      entry1_clk;
+            reg [7:0] entry0_q;
+            reg [7:0] entry1_q;
+
+            clock_gate u_entry0_gate (
+                .clk         (clk),
+                .enable      (write_slot & ~open_bank_q),
+                .test_enable (test_enable),
+                .gated_clk   (entry0_clk)
+            );
+
+            clock_gate u_entry1_gate (
+                .clk         (clk),
+                .enable      (write_slot & open_bank_q),
+                .test_enable (test_enable),
+                .gated_clk   (entry1_clk)
+            );
+
+            always @(posedge entry0_clk)
+                entry0_q <= table_write_data;
+
+            always @(posedge entry1_clk)
+                entry1_q <= table_write_data;
+
+            assign table0[slot*8 +: 8] = entry0_q;
+            assign table1[slot*8 +: 8] = entry1_q;
         end
-        if (take_entry & open_bank_q) begin
-            table_bucket1[open_entries[5:0]] <= decide_bucket;
-            table_deferred1[open_entries[5:0]] <= decide_defer;
-        end
-    end
+    endgenerate
 
     // -------------------------------------------------------------------------
     // Bucket flags
