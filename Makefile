@@ -22,3 +22,35 @@ test-unit-%:
 # Reference model
 model-check:
 	$(PYTHON) model/field.py
+include tools/flow.mk
+
+# =============================================================================
+# Top-level testbench
+# =============================================================================
+
+BENCH_DIR       = $(BUILD)/bench
+BENCH_VERILATOR = $(BENCH_DIR)/verilator
+BENCH_RUNS      = $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+BENCH_NAME      = name=$$(echo "$$args" | sed 's/^+test=//; s/ +/_/g; s/=/-/g'); log=$(BENCH_DIR)/$$name.log
+BENCH_VERDICT   = grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -qE 'BENCH FAIL|%Error|Assertion failed' $$log
+
+.PHONY: bench-cases test-bench test-bench-verilator
+
+bench-cases:
+	$(PYTHON) model/make_cases.py
+
+test-bench:
+	@mkdir -p $(BENCH_DIR)
+	@$(BENCH_RUNS) | { failed=0; while read -r args; do $(BENCH_NAME); \
+	    if $(SIM_RUN) -f tb/bucket_engine.f --top bucket_engine_tb $$args +period_ns=1 > $$log 2>&1 && $(BENCH_VERDICT); \
+	    then echo "PASS $$name"; else echo "FAIL $$name, see $$log"; failed=1; fi; \
+	done; exit $$failed; }
+
+test-bench-verilator:
+	@mkdir -p $(BENCH_VERILATOR)
+	verilator --binary --timing -Wno-fatal -j 4 --x-initial unique --x-assign unique \
+	    -f tb/bucket_engine.f --top-module bucket_engine_tb -Mdir $(BENCH_VERILATOR) > $(BENCH_VERILATOR)/build.log 2>&1
+	@$(BENCH_RUNS) | { failed=0; while read -r args; do $(BENCH_NAME); \
+	    if $(BENCH_VERILATOR)/Vbucket_engine_tb $$args +verilator+rand+reset+2 +period_ns=1 > $$log 2>&1 && $(BENCH_VERDICT); \
+	    then echo "PASS $$name"; else echo "FAIL $$name, see $$log"; failed=1; fi; \
+	done; exit $$failed; }

@@ -1,0 +1,861 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py : scripts and expected records of the top-level testbench
+# =============================================================================
+
+import copy
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import field
+from engine import Engine, beats, BUCKETS, KIND_SUM
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+GENERATOR = "model/make_cases.py"
+
+# -----------------------------------------------------------------------------
+# Script operations, numbered as in tb/bucket_engine_tb_defs.svh
+# -----------------------------------------------------------------------------
+
+OP_END            = 0
+OP_POINT          = 1
+OP_REST           = 2
+OP_LIMIT          = 3
+OP_FLUSH          = 4
+OP_WAIT_FLUSH     = 5
+OP_WAIT_BATCHES   = 6
+OP_COUNTERS       = 7
+OP_RING           = 8
+OP_READY          = 9
+OP_SOURCE         = 10
+OP_IDLE           = 11
+OP_POLL           = 12
+OP_RESET          = 13
+OP_RESET_JOIN     = 14
+OP_RESET_POINT    = 15
+OP_RESET_CROSSING = 16
+OP_RING_PAIR      = 17
+
+# Point flag: beat 0 sent with every reserved bit set
+POINT_RESERVED_ONES = 0x8000
+
+# Reset kinds
+RESET_COMPUTE       = 1
+RESET_RING          = 2
+RESET_BOTH          = 3
+RESET_COMPUTE_FIRST = 4
+RESET_RING_FIRST    = 5
+RESET_BACKGROUND    = 0x80
+RESET_LONG          = 0x40
+NO_RESUME           = 0xFFFFFFFF
+
+# Output ready modes
+READY_HIGH   = 0
+READY_RANDOM = 1
+READY_LOW    = 2
+READY_ROTATE = 3
+
+# Ring registers
+LIMIT         = 0x00
+FLUSH         = 0x01
+STATUS        = 0x02
+DIGITS        = 0x03
+BATCHES_LO    = 0x08
+BATCHES_HI    = 0x09
+DEFERRALS_LO  = 0x0A
+DEFERRALS_HI  = 0x0B
+EXCEPTIONS_LO = 0x0C
+EXCEPTIONS_HI = 0x0D
+DROPS_LO      = 0x0E
+DROPS_HI      = 0x0F
+
+# Ring outcomes and access flags
+DONE            = 0
+REFUSED_BUSY    = 2
+REFUSED_INVALID = 3
+RETRY_BUSY      = 0x10
+CHECK_DATA      = 0x20
+WAIT_CROSSING   = 0x40
+
+# Ring command pairs in successive ring cycles
+PAIR_LIMIT_FLUSH = 1
+PAIR_FLUSH_LIMIT = 2
+PAIR_LIMIT_LIMIT = 3
+PAIR_FLUSH_FLUSH = 4
+
+# Commands crossed under a reset
+COMMAND_LIMIT = 1
+COMMAND_FLUSH = 2
+
+P = field.P
+MASK_384 = (1 << 384) - 1
+
+
+def record_word(record):
+    word = 0
+    for i, beat in enumerate(beats(record)):
+        word |= beat << (64 * i)
+    return word
+
+
+# -----------------------------------------------------------------------------
+# Script with its model
+# -----------------------------------------------------------------------------
+
+class Script:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.engine = Engine()
+        self.ops = []
+        self.records = []
+        self.model_records = 0
+
+    def _sync(self):
+        self.records.extend(self.engine.records[self.model_records:])
+        self.model_records = len(self.engine.records)
+
+    def _op(self, code, p1=0, p2=0, p3=0, x=0, y=0):
+        self.ops.append((code, p1, p2, p3, x, y))
+
+    def new_point(self):
+        x, y = field.random_point(self.rng)
+        return (field.to_mont(x), field.to_mont(y))
+
+    def sum_of(self, bucket):
+        """Stored sum of a bucket in Montgomery form, after a drain."""
+        return self.engine.buckets[bucket]
+
+    # Points
+    def point(self, bucket, point, split=0, early=False, reserved_ones=False):
+        engine = self.engine
+        x, y = point
+        if not early and self._emptied_by_computing(bucket):
+            raise ValueError("%s: point for bucket %d may arrive before or after the exception "
+                             "that empties it" % (self.name, bucket))
+        index = engine.point_count
+        open_batch = engine.open
+        completed = engine.counters["batches"]
+        computing = engine.computing is not None
+        engine.point(bucket, x, y)
+        ordinal = 0
+        if open_batch.closing_point == index:
+            ordinal = completed + (1 if computing else 0) + 1
+        self._sync()
+        self._op(OP_POINT, bucket, split | (POINT_RESERVED_ONES if reserved_ones else 0), ordinal, x, y)
+
+    def _emptied_by_computing(self, bucket):
+        """True when the computing batch will empty the bucket by an exception."""
+        computing = self.engine.computing
+        if computing is None or bucket not in computing.pair_buckets:
+            return False
+        trial = copy.deepcopy(self.engine)
+        trial.drain()
+        return bucket in self.engine.buckets and bucket not in trial.buckets
+
+    def rest(self):
+        self._op(OP_REST)
+
+    # Ring commands
+    def limit(self, value):
+        if self.engine.set_limit(value):
+            self._op(OP_LIMIT, 0, value)
+        else:
+            self.ring(LIMIT, value, write=True, status=REFUSED_INVALID, data=0)
+
+    def ring(self, address, value=0, write=False, status=DONE, data=None, mask=0xFFFF, flags=0):
+        if data is not None:
+            flags |= CHECK_DATA
+        else:
+            data, mask = 0, 0
+        self._op(OP_RING, (0x80 if write else 0) | address, value, flags | status,
+                 (mask << 16) | data)
+
+    def flush(self):
+        before = len(self.records)
+        self.engine.flush()
+        self._sync()
+        stream = [r for r in self.records[before:] if r[0] == KIND_SUM]
+        self._op(OP_FLUSH, 0, 0, len(self.records) if stream else 0)
+
+    def wait_flush(self):
+        self._op(OP_WAIT_FLUSH, 0, 0, len(self.records))
+
+    def wait_batches(self):
+        self.engine.drain()
+        self._sync()
+        self._op(OP_WAIT_BATCHES, 0, 0, self.engine.counters["batches"])
+
+    def counters(self):
+        counters = self.engine.counters
+        packed = (counters["batches"] | counters["deferrals"] << 32
+                  | counters["exceptions"] << 64 | counters["drops"] << 96)
+        self._op(OP_COUNTERS, 0, self.engine.limit, 0, packed)
+
+    def settle(self):
+        """Waits for every closed batch and checks the counters."""
+        self.wait_batches()
+        self.counters()
+
+    # Port behaviour
+    def ready(self, mode, param=0):
+        self._op(OP_READY, mode, param)
+
+    def source_gaps(self, per_256):
+        self._op(OP_SOURCE, 0, per_256)
+
+    def idle(self, cycles, ring=False):
+        self._op(OP_IDLE, 1 if ring else 0, 0, cycles)
+
+    def poll(self, on):
+        self._op(OP_POLL, 1 if on else 0)
+
+    # Resets
+    def _pending_exceptions(self):
+        trial = copy.deepcopy(self.engine)
+        start = len(trial.records)
+        trial.flush()
+        return any(kind != KIND_SUM for kind, _, _, _ in trial.records[start:])
+
+    def _compute_reset(self):
+        if self._pending_exceptions():
+            raise ValueError("%s: compute reset with exception records pending" % self.name)
+        self.engine.reset()
+        self.model_records = 0
+
+    def reset(self, kind, delay=0, background=False, long=False):
+        if background and kind != RESET_RING:
+            raise ValueError("only ring resets run in the background")
+        resume = NO_RESUME
+        if kind != RESET_RING:
+            self._compute_reset()
+            resume = len(self.records)
+        flags = (RESET_BACKGROUND if background else 0) | (RESET_LONG if long else 0)
+        self._op(OP_RESET, kind | flags, delay, resume)
+
+    def reset_join(self):
+        self._op(OP_RESET_JOIN)
+
+    def reset_point(self, kind, cycle, bucket, point):
+        self._compute_reset()
+        resume = len(self.records)
+        x, y = point
+        self.engine.point(bucket, x, y)
+        self._sync()
+        self._op(OP_RESET_POINT, bucket, (kind << 12) | cycle, resume, x, y)
+
+    def reset_crossing(self, kind, command, cycle, value=0):
+        end = 0
+        if kind == RESET_COMPUTE:
+            if command == COMMAND_FLUSH:
+                # The flush may stream before the reset cuts it off.
+                trial = copy.deepcopy(self.engine)
+                start = len(trial.records)
+                trial.flush()
+                self.records.extend(trial.records[start:])
+            self._compute_reset()
+            end = len(self.records)
+        elif command == COMMAND_FLUSH:
+            self.engine.flush()
+            self._sync()
+            end = len(self.records)
+        restore = self.engine.limit
+        self._op(OP_RESET_CROSSING, kind, (command << 12) | cycle, end, (restore << 16) | value)
+
+    # Ring command pairs
+    def ring_pair(self, kind, value=0):
+        end = 0
+        if kind in (PAIR_LIMIT_FLUSH, PAIR_FLUSH_LIMIT, PAIR_FLUSH_FLUSH):
+            if kind == PAIR_LIMIT_FLUSH:
+                self.engine.set_limit(value)
+            if self._deferred_pending() and kind == PAIR_FLUSH_LIMIT:
+                raise ValueError("%s: LIMIT would cross during a deferral copy" % self.name)
+            before = len(self.records)
+            self.engine.flush()
+            self._sync()
+            if kind == PAIR_FLUSH_LIMIT:
+                self.engine.set_limit(value)
+            if any(r[0] == KIND_SUM for r in self.records[before:]):
+                end = len(self.records)
+        else:
+            self.engine.set_limit(value)
+        self._op(OP_RING_PAIR, kind, value, end)
+
+    def _deferred_pending(self):
+        batches = [self.engine.open] + ([self.engine.computing] if self.engine.computing else [])
+        return any(deferred for batch in batches for _, _, _, deferred in batch.entries)
+
+    # Output
+    def end(self):
+        self._op(OP_END, 0, 0, len(self.records))
+        os.makedirs(CASES_DIR, exist_ok=True)
+        script_path = os.path.join(CASES_DIR, "bench_%s.hex" % self.name)
+        with open(script_path, "w") as out:
+            out.write("// generated by %s: op p1 p2 p3 x y\n" % GENERATOR)
+            for code, p1, p2, p3, x, y in self.ops:
+                header = code << 56 | p1 << 48 | p2 << 32 | p3
+                out.write("%016x%096x%096x\n" % (header, x & MASK_384, y & MASK_384))
+        record_path = os.path.join(CASES_DIR, "bench_%s_records.hex" % self.name)
+        with open(record_path, "w") as out:
+            out.write("// generated by %s: bucket records, beat 0 in the low word\n" % GENERATOR)
+            for record in self.records:
+                out.write("%0192x\n" % record_word(record))
+        return len(self.ops), len(self.records)
+
+
+# -----------------------------------------------------------------------------
+# Helpers for scripts
+# -----------------------------------------------------------------------------
+
+def store_buckets(script, buckets):
+    for bucket in buckets:
+        script.point(bucket, script.new_point())
+
+
+def full_batch(script, buckets):
+    order = list(buckets)
+    script.rng.shuffle(order)
+    for bucket in order:
+        script.point(bucket, script.new_point())
+
+
+def random_points(script, count, buckets=BUCKETS):
+    for _ in range(count):
+        script.point(script.rng.randrange(buckets), script.new_point())
+
+
+def negate(point):
+    return (point[0], field.sub(0, point[1]))
+
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+
+def run_workload():
+    script = Script("workload", 101)
+    script.poll(True)
+    store_buckets(script, range(64))
+    for _ in range(4):
+        full_batch(script, range(64))
+    random_points(script, 448)
+    script.flush()
+    script.wait_flush()
+    script.poll(False)
+    script.counters()
+    return script
+
+
+def run_batches():
+    script = Script("batches", 202)
+
+    # Isolated full batch
+    store_buckets(script, range(64))
+    full_batch(script, range(64))
+    script.settle()
+
+    # Natural collisions over few buckets
+    random_points(script, 160, buckets=12)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # A full bank of one bucket, then repeated deferral under a flush
+    for _ in range(66):
+        script.point(9, script.new_point())
+    script.wait_batches()
+    for _ in range(6):
+        script.point(10, script.new_point())
+    script.flush()
+    script.wait_flush()
+    script.counters()
+    return script
+
+
+def run_exceptions():
+    script = Script("exceptions", 303)
+
+    # First, middle and last entries: P + P, P + (-P), P + (-P)
+    store_buckets(script, range(64))
+    script.wait_batches()
+    sums = {bucket: script.sum_of(bucket) for bucket in range(64)}
+    script.point(0, sums[0])
+    for bucket in range(1, 63):
+        if bucket == 31:
+            script.point(31, negate(sums[31]))
+        else:
+            script.point(bucket, script.new_point())
+    script.point(63, negate(sums[63]))
+    script.settle()
+
+    # First entry P + (-P), last entry P + P, with a smaller limit
+    script.limit(61)
+    script.point(1, negate(script.sum_of(1)))
+    for bucket in range(2, 62):
+        if bucket != 31:
+            script.point(bucket, script.new_point())
+    script.point(62, script.sum_of(62))
+    script.settle()
+
+    # Only entry, closed by the limit and then by a flush
+    script.limit(1)
+    script.point(5, script.sum_of(5))
+    script.point(6, negate(script.sum_of(6)))
+    script.settle()
+    script.limit(64)
+    script.point(7, script.sum_of(7))
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # Bucket 5 holds S, (S, -S) fills a bank with a deferred D behind it,
+    # and Q arrives once that batch has completed.
+    store_buckets(script, range(64, 127))
+    store_buckets(script, [5])
+    script.wait_batches()
+    s5 = script.sum_of(5)
+    script.point(5, negate(s5))
+    script.point(5, script.new_point())
+    for bucket in range(64, 126):
+        script.point(bucket, script.new_point())
+    script.wait_batches()
+    script.point(5, script.new_point())
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # The same with D already a pair entry of the open batch. The exception
+    # shares its batch with an ordinary pair, so that the batch runs a full
+    # inversion and D arrives long before it completes.
+    store_buckets(script, [5, 8])
+    script.limit(2)
+    script.wait_batches()
+    script.point(5, negate(script.sum_of(5)))
+    script.point(8, script.new_point())
+    script.limit(64)
+    script.point(5, script.new_point(), early=True)
+    script.wait_batches()
+    script.point(5, script.new_point())
+    script.point(8, script.new_point())
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # A bucket emptied by an exception: a new point before and after completion
+    store_buckets(script, [20, 22])
+    script.limit(2)
+    script.point(20, negate(script.sum_of(20)))
+    script.point(22, script.new_point())
+    script.limit(64)
+    script.point(20, script.new_point(), early=True)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+    store_buckets(script, [21])
+    script.limit(1)
+    script.point(21, script.sum_of(21))
+    script.wait_batches()
+    script.limit(64)
+    script.point(21, script.new_point())
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # Exception records under back-pressure while stores fill the bucket memory
+    store_buckets(script, range(32))
+    script.wait_batches()
+    sums = {bucket: script.sum_of(bucket) for bucket in range(32)}
+    script.ready(READY_RANDOM, 128)
+    script.limit(32)
+    for bucket in range(32):
+        script.point(bucket, negate(sums[bucket]) if bucket % 2 else script.new_point())
+    store_buckets(script, range(64, 128))
+    script.wait_batches()
+    script.limit(64)
+    script.flush()
+    script.wait_flush()
+    script.ready(READY_HIGH)
+    script.counters()
+    return script
+
+
+def run_flush():
+    script = Script("flush", 404)
+
+    # Mid-record flush, with points of the next window waiting
+    random_points(script, 40, buckets=24)
+    script.point(3, script.new_point(), split=6)
+    script.flush()
+    script.rest()
+    random_points(script, 30, buckets=24)
+    script.wait_flush()
+    script.counters()
+
+    # Deferred points pending at the flush
+    for _ in range(8):
+        script.point(2, script.new_point())
+    random_points(script, 20, buckets=6)
+    script.flush()
+    store_buckets(script, [40, 41])
+    script.wait_flush()
+    script.counters()
+
+    # Output held off during the stream, then a second FLUSH refused as busy
+    random_points(script, 50)
+    script.ready(READY_LOW)
+    script.flush()
+    script.idle(3000)
+    script.ring(STATUS, data=0x0002, mask=0x0003)
+    script.ring(FLUSH, 1, write=True, status=REFUSED_BUSY, data=0)
+    script.idle(200)
+    script.ready(READY_RANDOM, 96)
+    random_points(script, 10)
+    script.wait_flush()
+    script.ready(READY_HIGH)
+
+    # A flush with nothing stored, and a flush of one stored bucket
+    script.flush()
+    script.wait_flush()
+    script.flush()
+    script.wait_flush()
+    script.point(100, script.new_point())
+    script.flush()
+    script.wait_flush()
+
+    # Two commands in successive ring cycles
+    random_points(script, 30, buckets=16)
+    script.ring_pair(PAIR_LIMIT_FLUSH, 8)
+    random_points(script, 30, buckets=16)
+    script.wait_flush()
+    script.flush()
+    script.wait_flush()
+    store_buckets(script, range(10))
+    script.ring_pair(PAIR_FLUSH_LIMIT, 64)
+    random_points(script, 20, buckets=16)
+    script.ring_pair(PAIR_FLUSH_FLUSH)
+    script.wait_flush()
+    script.counters()
+    return script
+
+
+def run_ring():
+    script = Script("ring", 505)
+
+    # Reset values
+    for address, value in ((LIMIT, 64), (STATUS, 0), (BATCHES_LO, 0), (BATCHES_HI, 0),
+                           (DEFERRALS_LO, 0), (DEFERRALS_HI, 0), (EXCEPTIONS_LO, 0),
+                           (EXCEPTIONS_HI, 0), (DROPS_LO, 0), (DROPS_HI, 0)):
+        script.ring(address, data=value)
+
+    # Refused accesses
+    for address in (0x04, 0x05, 0x06, 0x07, 0x10, 0x1F, 0x20, 0x3F):
+        script.ring(address, status=REFUSED_INVALID, data=0)
+        script.ring(address, 0x1234, write=True, status=REFUSED_INVALID, data=0)
+    for address in (STATUS, DIGITS, BATCHES_LO, BATCHES_HI, DEFERRALS_LO, DEFERRALS_HI,
+                    EXCEPTIONS_LO, EXCEPTIONS_HI, DROPS_LO, DROPS_HI):
+        script.ring(address, 0x0005, write=True, status=REFUSED_INVALID, data=0)
+    for value in (0, 65, 100, 127):
+        script.limit(value)
+    script.ring(LIMIT, data=64)
+
+    # Every legal limit value written and read back
+    for value in (1, 2, 33, 63, 64, 17):
+        script.ring(LIMIT, value, write=True, data=value, flags=RETRY_BUSY | WAIT_CROSSING)
+        script.engine.set_limit(value)
+        script.idle(5, ring=True)
+        script.ring(LIMIT, data=value)
+
+    # Counters with traffic behind them
+    random_points(script, 60, buckets=20)
+    script.point(3, (P, 1))
+    script.settle()
+    counters = script.engine.counters
+    script.ring(DEFERRALS_LO, data=counters["deferrals"] & 0xFFFF)
+    script.ring(DEFERRALS_HI, data=counters["deferrals"] >> 16)
+    script.ring(BATCHES_HI, data=counters["batches"] >> 16)
+    script.ring(DROPS_LO, data=counters["drops"])
+    script.ring(STATUS, data=0)
+
+    # Back-to-back commands
+    script.ring_pair(PAIR_LIMIT_LIMIT, 40)
+    script.idle(5, ring=True)
+    script.ring(LIMIT, data=40)
+    script.ring_pair(PAIR_LIMIT_FLUSH, 64)
+    script.wait_flush()
+    script.counters()
+    return script
+
+
+def run_backpressure():
+    script = Script("backpressure", 606)
+
+    # One dropped cycle at each beat position of 128 records
+    store_buckets(script, range(128))
+    script.ready(READY_ROTATE)
+    script.flush()
+    script.wait_flush()
+
+    # Random back-pressure on a stream and on exception records
+    random_points(script, 200)
+    script.ready(READY_RANDOM, 160)
+    script.flush()
+    script.wait_flush()
+    store_buckets(script, range(48))
+    script.wait_batches()
+    sums = {bucket: script.sum_of(bucket) for bucket in range(48)}
+    script.ready(READY_RANDOM, 200)
+    script.limit(48)
+    for bucket in range(48):
+        script.point(bucket, sums[bucket] if bucket % 3 == 0 else script.new_point())
+    store_buckets(script, range(64, 128))
+    script.limit(64)
+    script.wait_batches()
+    script.ready(READY_LOW)
+    script.flush()
+    script.idle(400)
+    script.ready(READY_ROTATE)
+    script.idle(400)
+    script.ready(READY_RANDOM, 40)
+    script.wait_flush()
+    script.ready(READY_HIGH)
+
+    # Gaps in the source with back-pressure
+    script.source_gaps(64)
+    script.ready(READY_RANDOM, 100)
+    random_points(script, 120, buckets=40)
+    script.flush()
+    script.wait_flush()
+    script.source_gaps(0)
+    script.ready(READY_HIGH)
+    script.counters()
+    return script
+
+
+def run_limits():
+    script = Script("limits", 707)
+
+    # Small limits
+    script.limit(1)
+    random_points(script, 24, buckets=8)
+    script.settle()
+    script.limit(3)
+    random_points(script, 40, buckets=10)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # LIMIT written mid-batch applies from the next batch
+    store_buckets(script, range(40))
+    script.limit(64)
+    for bucket in range(10):
+        script.point(bucket, script.new_point())
+    script.limit(4)
+    for bucket in range(10, 40):
+        script.point(bucket, script.new_point())
+    random_points(script, 30, buckets=40)
+    script.settle()
+    script.limit(64)
+    script.flush()
+    script.wait_flush()
+
+    # Lowering LIMIT with deferred entries pending
+    store_buckets(script, range(32))
+    for bucket in range(32):
+        script.point(bucket, script.new_point())
+    script.limit(8)
+    for bucket in range(32):
+        script.point(bucket, script.new_point())
+    random_points(script, 20, buckets=32)
+    script.settle()
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # Raising it again between windows
+    script.limit(33)
+    random_points(script, 120, buckets=64)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+    return script
+
+
+def run_drops():
+    script = Script("drops", 808)
+    top = (1 << 384) - 1
+    bad = [(P, 1), (1, P), (top, 0), (0, top), (P + 1, P + 1), (1 << 377, 5), (5, 1 << 383)]
+
+    # Dropped records alone, between stores, and in a pair position
+    for index, (x, y) in enumerate(bad):
+        script.point(index, (x, y))
+    store_buckets(script, range(8))
+    for index, (x, y) in enumerate(bad):
+        script.point(index, (x, y))
+    script.settle()
+
+    # Boundary coordinates that are accepted, and reserved bits that are ignored
+    script.point(20, (P - 1, P - 1))
+    script.point(21, (0, 0))
+    script.point(22, (P - 1, 0))
+    for bucket in (23, 24, 23, 127):
+        script.point(bucket, script.new_point(), reserved_ones=True)
+    script.flush()
+    script.wait_flush()
+
+    # A dropped record in the place of the point that would close a batch
+    script.limit(4)
+    store_buckets(script, range(4))
+    for bucket in range(3):
+        script.point(bucket, script.new_point())
+    script.point(3, (P, P))
+    script.point(3, script.new_point())
+    for bucket in range(3):
+        script.point(bucket, script.new_point())
+        script.point(bucket, (top, 1))
+    script.point(3, script.new_point())
+    script.settle()
+    script.limit(64)
+
+    # Mixed with traffic at full rate
+    for _ in range(120):
+        if script.rng.random() < 0.2:
+            x, y = script.new_point()
+            if script.rng.getrandbits(1):
+                x = P + script.rng.randrange(top - P)
+            else:
+                y = P + script.rng.randrange(top - P)
+            script.point(script.rng.randrange(30), (x, y))
+        else:
+            script.point(script.rng.randrange(30), script.new_point())
+    script.flush()
+    script.wait_flush()
+    script.counters()
+    return script
+
+
+def run_reset_compute():
+    script = Script("reset_compute", 909)
+
+    # At each cycle of a record, with stored buckets and a batch behind it
+    for cycle in range(19):
+        random_points(script, 6, buckets=5)
+        script.reset_point(RESET_COMPUTE, cycle, 3, script.new_point())
+        script.counters()
+    script.flush()
+    script.wait_flush()
+
+    # Mid-batch, and with deferred entries waiting, held longer than needed
+    store_buckets(script, range(64))
+    full_batch(script, range(64))
+    script.point(0, script.new_point())
+    script.idle(2000)
+    script.reset(RESET_COMPUTE, long=True)
+    script.counters()
+    random_points(script, 20, buckets=10)
+    script.flush()
+    script.wait_flush()
+
+    # Mid-stream, under back-pressure
+    store_buckets(script, range(100))
+    script.ready(READY_RANDOM, 100)
+    script.flush()
+    script.idle(300)
+    script.reset(RESET_COMPUTE)
+    script.ready(READY_HIGH)
+    script.counters()
+    script.flush()
+    script.wait_flush()
+
+    # At each cycle of a LIMIT and of a FLUSH crossing
+    for cycle in range(120):
+        script.reset_crossing(RESET_COMPUTE, COMMAND_LIMIT, cycle, 9)
+    store_buckets(script, range(6))
+    for cycle in range(0, 120, 6):
+        script.reset_crossing(RESET_COMPUTE, COMMAND_FLUSH, cycle)
+        store_buckets(script, range(3))
+
+    # Traffic after the last reset
+    random_points(script, 40, buckets=16)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+    return script
+
+
+def run_reset_ring():
+    script = Script("reset_ring", 1010)
+
+    # At each ring cycle of a LIMIT and of a FLUSH crossing
+    for cycle in range(12):
+        script.reset_crossing(RESET_RING, COMMAND_LIMIT, cycle, 8 + cycle)
+    script.limit(64)
+    for cycle in range(12):
+        store_buckets(script, range(4))
+        script.reset_crossing(RESET_RING, COMMAND_FLUSH, cycle)
+        script.point(10, script.new_point())
+
+    # In mid-traffic, with the point and bucket ports busy
+    script.reset(RESET_RING, delay=200, background=True)
+    random_points(script, 80, buckets=30)
+    script.reset_join()
+    script.ready(READY_RANDOM, 80)
+    script.flush()
+    script.reset(RESET_RING, delay=100, background=True, long=True)
+    script.wait_flush()
+    script.reset_join()
+    script.ready(READY_HIGH)
+    script.counters()
+    return script
+
+
+def run_reset_both():
+    script = Script("reset_both", 1111)
+
+    # Together, and overlapping in each order
+    for kind in (RESET_BOTH, RESET_COMPUTE_FIRST, RESET_RING_FIRST):
+        random_points(script, 30, buckets=12)
+        script.limit(5)
+        random_points(script, 10, buckets=12)
+        script.idle(500)
+        script.reset(kind)
+        script.counters()
+        random_points(script, 30, buckets=12)
+        script.flush()
+        script.wait_flush()
+        script.counters()
+
+    # Mid-stream
+    store_buckets(script, range(90))
+    script.ready(READY_RANDOM, 60)
+    script.flush()
+    script.idle(250)
+    script.reset(RESET_BOTH)
+    script.ready(READY_HIGH)
+    script.counters()
+    for cycle in (0, 5, 11):
+        script.reset_point(RESET_BOTH, cycle, 7, script.new_point())
+    script.flush()
+    script.wait_flush()
+    script.counters()
+    return script
+
+
+RUNS = [run_workload, run_batches, run_exceptions, run_flush, run_ring, run_backpressure,
+        run_limits, run_drops, run_reset_compute, run_reset_ring, run_reset_both]
+
+
+def main():
+    names = sys.argv[1:]
+    for run in RUNS:
+        name = run.__name__[len("run_"):]
+        if names and name not in names:
+            continue
+        script = run()
+        ops, records = script.end()
+        print("%-14s %5d operations %5d records" % (name, ops, records))
+
+
+if __name__ == "__main__":
+    main()
