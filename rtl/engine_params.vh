@@ -3,7 +3,7 @@
 // =============================================================================
 
 // Multiplier digit width (2, 3, 4 or 6)
-localparam integer DIGIT_BITS = 4;
+localparam integer DIGIT_BITS = 2;
 
 // Field words
 localparam integer FIELD_BITS  = 384;
