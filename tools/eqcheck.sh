@@ -1,0 +1,74 @@
+#!/bin/bash
+# =============================================================================
+# eqcheck.sh : scan-inserted layout netlist proved against the RTL
+# =============================================================================
+# eqcheck.sh FLOW_DIR STAGE, from the root of the checkout
+set -euo pipefail
+
+flow_dir=$1
+stage=$2
+top=bucket_engine
+lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+
+# eqcheck refuses a path through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down.
+work=$(readlink -f "$flow_dir")/eqcheck_$stage
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# -----------------------------------------------------------------------------
+# Libraries
+# -----------------------------------------------------------------------------
+libs=()
+for vt in RVT LVT SLVT; do
+    libs+=("$lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib")
+    libs+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz")
+    libs+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz")
+    libs+=("$lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz")
+    libs+=("$lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz")
+done
+libs+=("$lib_dir/fakeram_256x128.lib")
+
+# -----------------------------------------------------------------------------
+# Reference and netlist, both without the scan outputs
+# -----------------------------------------------------------------------------
+lib_words=()
+for lib in "${libs[@]}"; do
+    lib_words+=(--lib "$lib")
+done
+gatesyn ref --top $top "${lib_words[@]}" --remove-port scan_out -I rtl \
+    -o "$work/in/reference.v" --findings "$work/in/reference.found" rtl/*.v
+
+python3 tools/drop_ports.py "$flow_dir/$stage.v" "$work/in/netlist.v" $top scan_out
+cp -r "$flow_dir/synth/stages" "$work/in/stages"
+
+# -----------------------------------------------------------------------------
+# Job
+# -----------------------------------------------------------------------------
+# Both resets are held at the start. Without them the layout may start in
+# states that the RTL never reaches, and the search finds no relation.
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 16
+hints: ['in/stages']
+threads: 8
+budget_wall_s: 3600
+EOF
+
+cd "$work"
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+grep "Verdict" eqcheck.log || tail -20 eqcheck.log
+exit ${status:-0}
