@@ -1,0 +1,122 @@
+# =============================================================================
+# settings.tcl : layout settings of bucket_engine by stage
+# =============================================================================
+
+set design             bucket_engine
+set build_dir          build/flow
+set thread_count       8
+
+# -----------------------------------------------------------------------------
+# Kit
+# -----------------------------------------------------------------------------
+set platform           $::env(FLOW_HOME)/platforms/asap7
+set lib_dir            $platform/lib/NLDM
+set tech_lef           $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs          [list \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_master        fakeram_256x128
+set sram_lef           $platform/lef/$sram_master.lef
+set sram_lib           $lib_dir/$sram_master.lib
+
+# Slow and fast corners. The SRAM has one typical view, which serves both.
+set corner_libs        [dict create slow {} fast {}]
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {RVT LVT SLVT} {
+        dict lappend corner_libs $corner \
+            $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib \
+            $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    }
+    dict lappend corner_libs $corner $sram_lib
+}
+
+set dont_use_cells     {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
+set sdc_file           constraints/func.sdc
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+set site_name          asap7sc7p5t
+set target_utilization 0.52
+set aspect_ratio       4.0
+
+# The core sits one macro step inside the die, so that rails and straps end
+# short of the edge and only the M9 straps become supply pins.
+set core_margin        2.16
+
+# Macro origins sit on a 2.16 um step in y, where the rows (0.27 um) and the
+# M4 tracks of the SRAM pins (0.048 um) meet.
+set macro_y_step       2.16
+set macro_x_step       0.054
+
+# Memories by instance name, k = 0, 1, 2 for bits 128k to 128k + 127
+set west_outer_pattern {*bank0_ram%d*}
+set west_inner_pattern {*bank1_ram%d*}
+set east_pattern       {*bucket_ram%d*}
+
+set pin_channel        4.32
+set macro_halo         2.16
+set min_row_height     14.0
+set tap_cell           TAPCELL_ASAP7_75t_R
+set tap_distance       25
+
+# -----------------------------------------------------------------------------
+# Pins
+# -----------------------------------------------------------------------------
+set pin_layer_side     M4
+set pin_layer_end      M5
+set west_gap_ports     {clk rst_n pt_*}
+set east_gap_ports     {bk_*}
+set north_ports        {ring_in_* ring_clk ring_rst_n test_mode scan_en scan_in*}
+set south_ports        {ring_out_* scan_out*}
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+set rail_width         0.018
+set m5_width           0.12
+set m5_spacing         0.072
+set m5_pitch           5.4
+set m5_offset          0.30
+set m6_width           0.288
+set m6_spacing         0.096
+set m6_pitch           5.4
+set m6_offset          0.513
+set m7_width           0.544
+set m7_spacing         0.544
+set mesh_width         1.6
+set mesh_spacing       1.6
+set mesh_pitch         21.6
+set mesh_offset        2.7
+set macro_m5_pitch     2.16
+set macro_m5_offset    1.08
+
+# V6 and V8 arrays need wider cut pitches than pdngen picks on this kit.
+set m6_cut_pitch       0.078
+set m8_cut_pitch       0.114
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+set place_density      0.60
+set max_fanout         24
+set setup_margin       0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+set scan_chains        8
+set ring_chain         7
+set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+set sync_flop_pattern  {*u_first *u_second}
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set grid_layers        {M8 M9}
