@@ -19,6 +19,21 @@ module reset_sync (
         .data_out (released)
     );
 
-    assign reset_out = test_mode ? ~reset_n_in : ~released;
+    // Bypass built from cells, so that test_mode = 0 cuts the raw reset off
+    // the port gating by case analysis; a synthesized mux merged both terms.
+    wire normal_mode;
+
+    INVx1_ASAP7_75t_R u_mode_invert (
+        .A (test_mode),
+        .Y (normal_mode)
+    );
+
+    AOI22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (reset_n_in),
+        .B1 (normal_mode),
+        .B2 (released),
+        .Y  (reset_out)
+    );
 
 endmodule
