@@ -54,3 +54,46 @@ test-bench-verilator:
 	    if $(BENCH_VERILATOR)/Vbucket_engine_tb $$args +verilator+rand+reset+2 +period_ns=1 > $$log 2>&1 && $(BENCH_VERDICT); \
 	    then echo "PASS $$name"; else echo "FAIL $$name, see $$log"; failed=1; fi; \
 	done; exit $$failed; }
+
+# =============================================================================
+# Protocol models
+# =============================================================================
+
+MURPHI_DIR   := $(BUILD)/murphi
+MURPHI_LIMIT := 300
+MODELS       := $(patsubst model/murphi/%.m,%,$(wildcard model/murphi/*.m))
+
+.PHONY: model $(addprefix model-,$(MODELS))
+
+model: $(addprefix model-,$(MODELS))
+
+# The verifier exits non-zero on an assertion, invariant, deadlock, liveness
+# failure or missed cover, and timeout returns 124 at the time limit
+$(addprefix model-,$(MODELS)): model-%: model/murphi/%.m
+	@command -v rumur > /dev/null || { echo "FAIL model $*: rumur not found, install the Debian package rumur" >&2; exit 1; }
+	@mkdir -p $(MURPHI_DIR)
+	rumur --threads 2 --output $(MURPHI_DIR)/$*.c $<
+	cc -O2 -mcx16 -o $(MURPHI_DIR)/$* $(MURPHI_DIR)/$*.c -lpthread
+	@status=0; timeout $(MURPHI_LIMIT) $(MURPHI_DIR)/$* > $(MURPHI_DIR)/$*.log 2>&1 || status=$$?; \
+	grep -E 'failed|violated|not hit|deadlock|error|states, ' $(MURPHI_DIR)/$*.log | grep -v 'thread ' | head -n 12; \
+	if [ $$status -eq 124 ]; then echo "FAIL model $*: time limit of $(MURPHI_LIMIT) s reached" >&2; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "FAIL model $*: exit status $$status, see $(MURPHI_DIR)/$*.log" >&2; exit 1; fi; \
+	echo "PASS model $*"
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci signoff-ci model-test
+
+model-test:
+	$(PYTHON) model/field.py
+	$(PYTHON) model/test_engine.py
+
+signoff-ci:
+	signoff run signoff/bucket_engine.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
+
+ci: model-test test-units signoff-ci flow-ci
+	@echo "ci: all checks passed"
