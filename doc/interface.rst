@@ -172,8 +172,8 @@ or a store is decided from the stored flag at that moment only.
 5.2 Batch closing
 -----------------
 
-The open batch closes at the first of the following, checked after each
-entry is written.
+The open batch closes at the first of the following, checked in every
+cycle.
 
 * Its pair entries reach the batch limit.
 * Its bank holds 64 entries, pairs and deferred entries together.
@@ -183,7 +183,8 @@ entry is written.
 A closed batch starts computing only when the other bank has finished
 computing and copying. The limit in force for a batch is the value of LIMIT
 when the batch takes its first entry, so that a write of LIMIT takes effect
-from the next batch that starts filling. At the start of the computation the batch's deferred entries are
+from the next batch that starts filling. The hold of a last beat is decided
+with the same value that the point's entry will be counted against. At the start of the computation the batch's deferred entries are
 copied into the other bank, which becomes the open bank, and they pass the
 filter again in their order of arrival, ahead of new points. A batch does not
 close while the copy runs. When the copy ends the close conditions are

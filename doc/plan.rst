@@ -153,8 +153,11 @@ Final      lambda, lambda squared and lambda (x1 - x3), three    96
 Total      against the limit of 270                              214
 ========== ===================================================== ======
 
-The adder-subtractor forms dx, dy, x3 and y3 between products and overlaps
-them with the multipliers. The sequencer follows this fixed schedule with
+A closed batch starts its copy and its computation only after the fill path
+has written its closing point, at most four cycles after the last beat, so
+that the copy never reads an entry before it is written. The adder-subtractor
+forms dx, dy, x3 and y3 between products and overlaps them with the
+multipliers. The sequencer follows this fixed schedule with
 entry counters and has no dynamic scheduling.
 
 The throughput figure batch_cycles is the largest, over the batches of a run
@@ -306,7 +309,21 @@ about 11,000 flops. The first synthesis counts the cells, and DIGIT_BITS is
 then set to the allowed value nearest 50,000. The locked cell limit of
 100,000 is a ceiling against a runaway netlist.
 
-11 Power
+11 Protocol model check
+=======================
+
+The bucket and batch protocol is model-checked in Murphi (make model), as
+one model of the messages and one of the sequencer pipeline cycle by cycle.
+Their sizes, findings and what they leave out are given in
+model/murphi/README.rst. Five counterexamples against an earlier wording of
+the interface led to the rules now in it: the close conditions are checked
+in every cycle, pt_ready is low at a last beat while no batch is open, the
+hold of a last beat uses the limit that the entry will count against, a copy
+starts only after the closing point is written, and STATUS bit 1 covers a
+FLUSH that is still crossing. Each is a sequence in
+tests/cases/murphi_counterexamples.rst for the testbench.
+
+12 Power
 ========
 
 Static IR drop must stay within 3% of the supply on each rail at the
