@@ -79,6 +79,9 @@ RETRY_BUSY      = 0x10
 CHECK_DATA      = 0x20
 WAIT_CROSSING   = 0x40
 
+# FLUSH flag: the next operation starts while the command still crosses
+FLUSH_NO_WAIT = 0x01
+
 # Ring command pairs in successive ring cycles
 PAIR_LIMIT_FLUSH = 1
 PAIR_FLUSH_LIMIT = 2
@@ -173,12 +176,12 @@ class Script:
         self._op(OP_RING, (0x80 if write else 0) | address, value, flags | status,
                  (mask << 16) | data)
 
-    def flush(self):
+    def flush(self, wait=True):
         before = len(self.records)
         self.engine.flush()
         self._sync()
         stream = [r for r in self.records[before:] if r[0] == KIND_SUM]
-        self._op(OP_FLUSH, 0, 0, len(self.records) if stream else 0)
+        self._op(OP_FLUSH, 0 if wait else FLUSH_NO_WAIT, 0, len(self.records) if stream else 0)
 
     def wait_flush(self):
         self._op(OP_WAIT_FLUSH, 0, 0, len(self.records))
@@ -521,6 +524,13 @@ def run_flush():
     script.flush()
     script.wait_flush()
     script.point(100, script.new_point())
+    script.flush()
+    script.wait_flush()
+
+    # Points right behind a flush with nothing to send
+    script.flush(wait=False)
+    script.point(101, script.new_point())
+    script.point(101, script.new_point())
     script.flush()
     script.wait_flush()
 
