@@ -84,7 +84,7 @@ $(addprefix model-,$(MODELS)): model-%: model/murphi/%.m
 # Continuous integration
 # =============================================================================
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff-ci model-test
 
