@@ -95,5 +95,33 @@ model-test:
 signoff-ci:
 	signoff run signoff/bucket_engine.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
 
-ci: model-test test-units signoff-ci flow-ci
+ci: model-test test-units signoff-ci flow-ci checks-ci
 	@echo "ci: all checks passed"
+
+# =============================================================================
+# Hand-off views and sign-off
+# =============================================================================
+
+include tools/handoff.mk
+include tools/checks.mk
+
+.PHONY: signoff
+
+# Every stage is rebuilt to GDS first. The sign-off command and the own checks
+# then all run, even after one of them fails, so that one run shows every miss.
+signoff:
+	$(MAKE) final gds
+	@failed=""; \
+	signoff run signoff/bucket_engine.toml --out $(BUILD)/signoff/bucket_engine || failed="$$failed sign-off"; \
+	for target in handoff measure scan-sim xcheck checks-bad; do \
+		$(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: the sign-off run and the own checks passed"
+
+# Own checks that CI can run on the stitched netlist, and their failing cases
+.PHONY: checks-ci
+
+checks-ci: flow-ci
+	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(FLOW_DIR)/7_scan_stitch.v
+	$(MAKE) xcheck-rtl measure-bad xcheck-bad

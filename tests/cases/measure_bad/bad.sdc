@@ -1,0 +1,6 @@
+# =============================================================================
+# bad.sdc : clocks of the small bad layout
+# =============================================================================
+
+create_clock -name clk      -period 1000  [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
