@@ -37,6 +37,11 @@ OP_RESET_JOIN     = 14
 OP_RESET_POINT    = 15
 OP_RESET_CROSSING = 16
 OP_RING_PAIR      = 17
+OP_LIMIT_RACE     = 18
+OP_RACE_SUMMARY   = 19
+OP_HELD           = 20
+OP_FLUSH_REPEAT   = 21
+OP_RESET_PHASE    = 22
 
 # Point flag: beat 0 sent with every reserved bit set
 POINT_RESERVED_ONES = 0x8000
@@ -82,6 +87,12 @@ WAIT_CROSSING   = 0x40
 # FLUSH flag: the next operation starts while the command still crosses
 FLUSH_NO_WAIT = 0x01
 
+# LIMIT race flag: the point opens a batch while another computes
+RACE_HOLD = 0x80
+
+# COUNTERS flag: the y field holds a second legal set of counters
+COUNTERS_EITHER = 0x01
+
 # Ring command pairs in successive ring cycles
 PAIR_LIMIT_FLUSH = 1
 PAIR_FLUSH_LIMIT = 2
@@ -115,6 +126,7 @@ class Script:
         self.ops = []
         self.records = []
         self.model_records = 0
+        self.early = None
 
     def _sync(self):
         self.records.extend(self.engine.records[self.model_records:])
@@ -133,6 +145,8 @@ class Script:
 
     # Points
     def point(self, bucket, point, split=0, early=False, reserved_ones=False):
+        if self.early is not None:
+            raise ValueError("%s: flush and check the counters after a LIMIT race first" % self.name)
         engine = self.engine
         x, y = point
         if not early and self._emptied_by_computing(bucket):
@@ -178,8 +192,17 @@ class Script:
 
     def flush(self, wait=True):
         before = len(self.records)
+        if self.early is not None:
+            start = len(self.early.records)
+            self.early.flush()
+            stream = self.early.records[start:]
         self.engine.flush()
         self._sync()
+        if self.early is not None:
+            if stream != self.records[before:]:
+                raise ValueError("%s: the two arrivals of a LIMIT write give different records" % self.name)
+            if self._packed(self.early) == self._packed(self.engine) and self.early.limit == self.engine.limit:
+                self.early = None
         stream = [r for r in self.records[before:] if r[0] == KIND_SUM]
         self._op(OP_FLUSH, 0 if wait else FLUSH_NO_WAIT, 0, len(self.records) if stream else 0)
 
@@ -191,11 +214,18 @@ class Script:
         self._sync()
         self._op(OP_WAIT_BATCHES, 0, 0, self.engine.counters["batches"])
 
+    @staticmethod
+    def _packed(engine):
+        counters = engine.counters
+        return (counters["batches"] | counters["deferrals"] << 32
+                | counters["exceptions"] << 64 | counters["drops"] << 96)
+
     def counters(self):
-        counters = self.engine.counters
-        packed = (counters["batches"] | counters["deferrals"] << 32
-                  | counters["exceptions"] << 64 | counters["drops"] << 96)
-        self._op(OP_COUNTERS, 0, self.engine.limit, 0, packed)
+        if self.early is None:
+            self._op(OP_COUNTERS, 0, self.engine.limit, 0, self._packed(self.engine))
+        else:
+            self._op(OP_COUNTERS, COUNTERS_EITHER, self.engine.limit, 0,
+                     self._packed(self.engine), self._packed(self.early))
 
     def settle(self):
         """Waits for every closed batch and checks the counters."""
@@ -227,6 +257,7 @@ class Script:
             raise ValueError("%s: compute reset with exception records pending" % self.name)
         self.engine.reset()
         self.model_records = 0
+        self.early = None
 
     def reset(self, kind, delay=0, background=False, long=False):
         if background and kind != RESET_RING:
@@ -286,6 +317,44 @@ class Script:
             self.engine.set_limit(value)
         self._op(OP_RING_PAIR, kind, value, end)
 
+    # Timed cases
+    def limit_race(self, bucket, point, value, delay, lead=4, hold=False):
+        """LIMIT write racing the last beat of a point; either order is legal."""
+        x, y = point
+        early = copy.deepcopy(self.engine)
+        early.set_limit(value)
+        early.point(bucket, x, y)
+        ordinal = self.engine.counters["batches"] + 1
+        self.engine.point(bucket, x, y)
+        self.engine.set_limit(value)
+        self._sync()
+        if early.records != self.engine.records:
+            raise ValueError("%s: the two arrivals of a LIMIT write give different records" % self.name)
+        if self._packed(early) != self._packed(self.engine) or early.buckets != self.engine.buckets:
+            self.early = early
+        self._op(OP_LIMIT_RACE, bucket | (RACE_HOLD if hold else 0), value | delay << 8,
+                 ordinal | lead << 16, x, y)
+
+    def race_summary(self):
+        self._op(OP_RACE_SUMMARY)
+
+    def held(self, ordinal):
+        """The last point's last beat waited until batch ordinal completed."""
+        self._op(OP_HELD, 0, 0, ordinal)
+
+    def flush_repeat(self, ready_after):
+        self.engine.flush()
+        self._sync()
+        self._op(OP_FLUSH_REPEAT, 0, ready_after, len(self.records))
+        self.engine.flush()
+
+    def reset_phase(self, kind, percent):
+        resume = NO_RESUME
+        if kind != RESET_RING:
+            self._compute_reset()
+            resume = len(self.records)
+        self._op(OP_RESET_PHASE, kind, percent, resume)
+
     def _deferred_pending(self):
         batches = [self.engine.open] + ([self.engine.computing] if self.engine.computing else [])
         return any(deferred for batch in batches for _, _, _, deferred in batch.entries)
@@ -337,6 +406,19 @@ def negate(point):
 # Runs
 # -----------------------------------------------------------------------------
 
+# A timed LIMIT write is queued a lead of ring cycles after a ring edge, and
+# the point that it races starts a delay of clk cycles after the same edge.
+# With a lead of 4 the write meets the last beat of a point started 49 to 50
+# cycles after the edge and its first beat at about 62. A new limit applies
+# only at a record boundary, so the sweep runs from 44 to 70 in steps of two
+# to reach both sides of the record. The copy
+# of 32 deferred entries keeps pt_ready low for about 260 cycles after the
+# closing beat, and leads of 10 and 20 land the write about 110 and 210
+# cycles into it. These figures were measured at the ports and move if the
+# crossing or the copy changes, which the race summary then reports.
+RACE_DELAYS = list(range(44, 72, 2))
+COPY_RACES = [(0, 10), (0, 20)]
+
 def run_workload():
     script = Script("workload", 101)
     script.poll(True)
@@ -373,6 +455,16 @@ def run_batches():
         script.point(10, script.new_point())
     script.flush()
     script.wait_flush()
+    script.counters()
+
+    # CE-4: the closing point is deferred into the last entry of the bank
+    script.ready(READY_RANDOM, 128)
+    store_buckets(script, range(63))
+    store_buckets(script, range(63))
+    script.point(0, script.new_point())
+    script.flush()
+    script.wait_flush()
+    script.ready(READY_HIGH)
     script.counters()
     return script
 
@@ -547,6 +639,38 @@ def run_flush():
     script.ring_pair(PAIR_FLUSH_FLUSH)
     script.wait_flush()
     script.counters()
+
+    # CE-1: a FLUSH after the last entry, and during a record stored directly
+    for mode in (READY_HIGH, READY_RANDOM):
+        script.ready(mode, 128)
+        store_buckets(script, [0, 0])
+        script.flush()
+        script.wait_flush()
+        script.counters()
+        store_buckets(script, [0, 0])
+        script.point(1, script.new_point(), split=6)
+        script.flush()
+        script.rest()
+        script.wait_flush()
+        script.counters()
+
+    # CE-5: FLUSH repeated while the first one streams under a held bk_ready
+    store_buckets(script, [0, 1])
+    script.ready(READY_LOW)
+    script.flush_repeat(200)
+    script.wait_flush()
+    script.counters()
+
+    # The next window's first point, at once behind the answer to a FLUSH,
+    # for a bucket that holds a sum, with the source kept busy
+    random_points(script, 24, buckets=8)
+    script.flush(wait=False)
+    script.point(3, script.new_point())
+    random_points(script, 11, buckets=8)
+    script.wait_flush()
+    script.flush()
+    script.wait_flush()
+    script.counters()
     return script
 
 
@@ -689,6 +813,47 @@ def run_limits():
     script.flush()
     script.wait_flush()
     script.counters()
+
+    # CE-2: LIMIT lowered before a deferred entry is copied
+    script.poll(True)
+    for mode in (READY_HIGH, READY_RANDOM):
+        script.ready(mode, 128)
+        script.limit(2)
+        store_buckets(script, [0, 0, 0, 1])
+        script.limit(1)
+        script.point(1, script.new_point())
+        first = script.engine.counters["batches"] + 1
+        script.point(1, script.new_point())
+        script.held(first)
+        script.flush()
+        script.wait_flush()
+        script.counters()
+
+    # CE-3: LIMIT 1 arriving around the last beat of a batch's first point,
+    # while the other batch computes
+    for index, delay in enumerate(RACE_DELAYS):
+        script.ready(READY_RANDOM if index % 2 else READY_HIGH, 128)
+        script.limit(2)
+        store_buckets(script, [0, 0, 1, 1])
+        script.limit_race(0, script.new_point(), 1, delay, hold=True)
+        script.flush()
+        script.wait_flush()
+    script.race_summary()
+    script.poll(False)
+    script.ready(READY_HIGH)
+    script.counters()
+
+    # LIMIT 8 arriving while 32 deferred entries are copied
+    for delay, lead in COPY_RACES:
+        script.limit(64)
+        store_buckets(script, range(32))
+        store_buckets(script, range(32))
+        store_buckets(script, range(31))
+        script.limit_race(31, script.new_point(), 8, delay, lead)
+        script.flush()
+        script.wait_flush()
+        script.counters()
+        script.reset(RESET_COMPUTE)
     return script
 
 
@@ -849,6 +1014,17 @@ def run_reset_both():
     script.flush()
     script.wait_flush()
     script.counters()
+
+    # Each reset asserted at five points of a clk cycle with a bucket beat waiting
+    for kind in (RESET_COMPUTE, RESET_RING):
+        for percent in (5, 25, 50, 75, 95):
+            store_buckets(script, range(16))
+            script.ready(READY_RANDOM, 128)
+            script.flush()
+            script.reset_phase(kind, percent)
+            script.ready(READY_HIGH)
+            script.wait_flush()
+            script.counters()
     return script
 
 
