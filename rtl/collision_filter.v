@@ -84,6 +84,8 @@ module collision_filter (
     reg  [6:0]  pairs_q;
     reg  [6:0]  batch_limit_q;
     reg  [6:0]  limit_q;
+    reg  [6:0]  limit_pending_q;
+    reg         limit_pending_valid_q;
     reg         closed_q;
     reg  [2:0]  compute_state_q;
     reg  [6:0]  copy_cursor_q;
@@ -221,10 +223,18 @@ module collision_filter (
             pairs_q <= 7'd0;
             batch_limit_q <= 7'd64;
             limit_q <= 7'd64;
+            limit_pending_valid_q <= 1'b0;
             deferral_count_q <= 32'd0;
         end else begin
+            // A new limit waits for a record boundary, so that the hold of a
+            // last beat and the entry's count use the same value.
             if (limit_write)
-                limit_q <= limit_value;
+                limit_pending_valid_q <= 1'b1;
+            else if (~mid_record)
+                limit_pending_valid_q <= 1'b0;
+
+            if (limit_pending_valid_q & ~limit_write & ~mid_record)
+                limit_q <= limit_pending_q;
 
             if (start_batch) begin
                 pairs_q <= 7'd0;
@@ -246,6 +256,11 @@ module collision_filter (
             if (decide & decide_defer)
                 deferral_count_q <= deferral_count_q + 32'd1;
         end
+    end
+
+    always @(posedge clk) begin
+        if (limit_write)
+            limit_pending_q <= limit_value;
     end
 
     // -------------------------------------------------------------------------
@@ -420,7 +435,7 @@ module collision_filter (
     assign flush_pending = flush_pending_q;
     assign open_bank = open_bank_q;
     assign open_slot = open_entries[5:0];
-    assign next_limit = limit_q;
+    assign next_limit = limit_pending_valid_q ? limit_pending_q : limit_q;
     assign deferral_count = deferral_count_q;
     assign go_batch = (compute_state_q == COMPUTE_GO);
     assign go_flush = (compute_state_q == FLUSH_GO);
