@@ -13,9 +13,15 @@ PNR_CHECK_RUN  = $(PNR_RUN) --no-guess --allow STA-1140,STA-1122,STA-1556
 
 RTL_FILES      = $(sort $(wildcard rtl/*.v rtl/*.vh))
 SDC_FILES      = constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc
-LAYOUT_COMMON  = flow/settings.tcl flow/open.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/clocks.sdc tools/tools.mk tools/flow.mk
+LAYOUT_COMMON  = flow/settings.tcl flow/open.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/clocks.sdc tools/tools.mk tools/flow.mk tools/layout_setup.tcl
 
-.PHONY: synth floorplan place flow-ci flow-checks check-floorplan check-floorplan-bad signoff-early eqcheck FORCE
+# laypnr commands that OpenROAD lacks, sourced by flow/open.tcl
+export LAYOUT_TOOL_SETUP = tools/layout_setup.tcl
+
+FINAL_DIR      = $(FLOW_DIR)/final
+GDS_RUN        = klayout -zz -r flow/gds_merge.py
+
+.PHONY: synth floorplan place cts route final gds flow-ci flow-checks check-floorplan check-floorplan-bad signoff-early eqcheck FORCE
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -69,6 +75,32 @@ floorplan: $(FLOW_DIR)/5_scan_swap.stamp
 
 place: $(FLOW_DIR)/8_place.stamp
 	@sed -n '/^Setup at SS/,/^tns/p' $(FLOW_DIR)/6_global_place.log $(FLOW_DIR)/8_place.log
+
+$(eval $(call layout_stage,9_cts,flow/cts.tcl,8_place,$(FLOW_DIR)/8_place.odb))
+$(eval $(call layout_stage,10_global_route,flow/global_route.tcl,9_cts,$(FLOW_DIR)/9_cts.odb))
+$(eval $(call layout_stage,11_detail_route,flow/detail_route.tcl,10_global_route,$(FLOW_DIR)/10_global_route.odb))
+
+cts: $(FLOW_DIR)/9_cts.stamp
+	@sed -n '/^Setup at SS/,/^tns/p;/^Hold at/,/^tns/p;/^SLVT/p' $(FLOW_DIR)/9_cts.log
+
+route: $(FLOW_DIR)/11_detail_route.stamp
+	@grep -hE "GRT-9010|GRT-9011" $(FLOW_DIR)/10_global_route.log | tail -2
+	@grep -hE "Number of violations|^Antenna" $(FLOW_DIR)/11_detail_route.log | tail -2
+
+# -----------------------------------------------------------------------------
+# Final views and GDS
+# -----------------------------------------------------------------------------
+$(FLOW_DIR)/12_final.stamp: $(FLOW_DIR)/11_detail_route.stamp FORCE
+	$(call stage,12_final,$(LAYOUT_COMMON) flow/finish.tcl $(FLOW_DIR)/11_detail_route.odb,$(FINAL_DIR)/bucket_engine.odb $(FINAL_DIR)/bucket_engine.def $(FINAL_DIR)/bucket_engine.v $(FINAL_DIR)/bucket_engine.png,$(PNR_RUN) flow/finish.tcl && STAGE=final/bucket_engine $(PICTURE_RUN) flow/picture.tcl)
+
+$(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/12_final.stamp FORCE
+	$(call stage,gds,flow/gds_merge.py $(FINAL_DIR)/bucket_engine.def,$(FINAL_DIR)/bucket_engine.gds,$(GDS_RUN) -rd def_file=$(FINAL_DIR)/bucket_engine.def -rd gds_file=$(FINAL_DIR)/bucket_engine.gds)
+
+final: $(FLOW_DIR)/12_final.stamp
+	@sed -n '/^Setup at SS/,/^tns/p;/^Hold at/,/^tns/p;/^SLVT/p' $(FLOW_DIR)/12_final.log
+
+gds: $(FLOW_DIR)/gds.stamp
+	@tail -5 $(FLOW_DIR)/gds.log
 
 # -----------------------------------------------------------------------------
 # Checks of the flow through global placement
