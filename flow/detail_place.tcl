@@ -10,6 +10,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # -----------------------------------------------------------------------------
 # Electrical repair
 # -----------------------------------------------------------------------------
+# Every switching port gets a buffer of its own, so that the block's pins
+# see one known load and drive.
+buffer_ports
+
 # The fanout limit also gives scan_en its buffer tree.
 set_opt_config -default_max_fanout $max_fanout
 estimate_parasitics -placement

@@ -47,3 +47,8 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use_cells
+
+# Settings of the layout tool's own, named by the make include
+if {[info exists ::env(LAYOUT_TOOL_SETUP)]} {
+    source $::env(LAYOUT_TOOL_SETUP)
+}

@@ -107,6 +107,22 @@ set max_fanout         24
 set setup_margin       0
 
 # -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+# The platform estimates clock wires at 51 ohm/um, but the trunk and branches
+# run on M5 at 19 ohm/um, so the tree is sized for M5.
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_max_skew     40
+set clock_max_slew     55
+set sram_clock_pin     clk
+
+# Sign-off times hold at FF on extracted wires. The margin covers the gap
+# between those and the estimates that the repairs see.
+set hold_margin        15
+
+# -----------------------------------------------------------------------------
 # Scan
 # -----------------------------------------------------------------------------
 set scan_chains        8
@@ -120,3 +136,22 @@ set sync_flop_pattern  {*u_first *u_second}
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set grid_layers        {M8 M9}
+set route_bottom_layer M2
+set route_top_layer    M7
+
+# Share of each layer's tracks held back from global routing. Less on M3 and
+# M6, where the middle channel is tightest, packed it past what detailed
+# routing can fill. More left over twenty edges above the reserve.
+set route_adjustments  {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set antenna_margin     10
+
+# -----------------------------------------------------------------------------
+# Finish
+# -----------------------------------------------------------------------------
+# A gap takes the implant of the cells beside it, so every flavor needs its
+# own fillers.
+set filler_cells       {}
+foreach flavor {R L SL} {
+    lappend filler_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+set final_dir          $build_dir/final

@@ -1,0 +1,153 @@
+# =============================================================================
+# cts.tcl : clock trees, SRAM clock hookup and timing repair
+# =============================================================================
+
+set stage_input 8_place
+source flow/open.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# -----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops. They are taken off here and hung on the register
+# tree once it stands.
+set sram_clock_nets [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    dict set sram_clock_nets [$inst getName] [[$pin getNet] getName]
+    disconnect_pin [[$pin getNet] getName] [$inst getName]/$sram_clock_pin
+}
+
+# -----------------------------------------------------------------------------
+# Clock trees
+# -----------------------------------------------------------------------------
+clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -sink_clustering_enable \
+    -repair_clock_nets
+
+# -----------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# -----------------------------------------------------------------------------
+# Nets of the tree below a clock net, through its buffers and inverters but
+# not through clock gates, as {net depth}
+proc tree_nets {root} {
+    set found {}
+    set pending [list [list $root 0]]
+    while {[llength $pending]} {
+        lassign [lindex $pending end] net depth
+        set pending [lrange $pending 0 end-1]
+        lappend found [list $net $depth]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Each SRAM gets a buffer of its own in the rows beside its column, fed from
+# the nearest net one or two levels above the register leaves. Its clock then
+# arrives with the flops' and not behind a long leaf wire.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set west_edge [expr {[$core xMin] / double($dbu)}]
+set east_edge [expr {[$core xMax] / double($dbu)}]
+dict for {name net_name} $sram_clock_nets {
+    set box [[$block findInst $name] getBBox]
+    if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_middle} {
+        set west_edge [expr {max($west_edge, [$box xMax] / double($dbu))}]
+    } else {
+        set east_edge [expr {min($east_edge, [$box xMin] / double($dbu))}]
+    }
+}
+
+set clock_buffer [lindex $clock_buffers 0]
+dict for {name net_name} $sram_clock_nets {
+    set inst [$block findInst $name]
+    set box  [$inst getBBox]
+    lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found pin_x pin_y
+    if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_middle} {
+        set x [expr {$west_edge + $macro_halo + 1.0}]
+    } else {
+        set x [expr {$east_edge - $macro_halo - 1.0}]
+    }
+    set y [expr {$pin_y / double($dbu)}]
+
+    set nets [tree_nets [$block findNet $net_name]]
+    set leaf_depth [tcl::mathfunc::max {*}[lmap entry $nets {lindex $entry 1}]]
+    set best ""
+    set best_distance 1e30
+    foreach entry $nets {
+        lassign $entry net depth
+        if {$depth < $leaf_depth - 2 || $depth >= $leaf_depth} continue
+        if {[string match sram_clock* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "Clock tree: no net of the register tree under $net_name for $name"
+    }
+
+    connect_pin [$best getName] $name/$sram_clock_pin
+    set buffer_name "sram_clock_[string map {. _} [lindex [split $name .] 0]]"
+    insert_buffer -buffer_cell $clock_buffer -load_pins [list $name/$sram_clock_pin] \
+        -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name
+    puts [format "SRAM clock: %s from %s, %.1f um away" $name [$best getName] $best_distance]
+}
+
+# -----------------------------------------------------------------------------
+# Constraints against the built tree
+# -----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the registers, which the SDC
+# finds only once the tree is marked as built.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# -----------------------------------------------------------------------------
+# Repair at both corners
+# -----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+source flow/report.tcl
+report_clock_skew
+
+global_connect
+
+write_db      $build_dir/9_cts.odb
+write_def     $build_dir/9_cts.def
+write_verilog $build_dir/9_cts.v
