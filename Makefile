@@ -125,3 +125,10 @@ signoff:
 checks-ci: flow-ci
 	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(FLOW_DIR)/7_scan_stitch.v
 	$(MAKE) xcheck-rtl measure-bad xcheck-bad
+
+# Small layout picture of the README, from the final layout
+.PHONY: picture
+
+picture:
+	STAGE=final/bucket_engine RESOLUTION=0.5 OUTPUT=doc/images/bucket_engine.png \
+		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1

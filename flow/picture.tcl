@@ -24,4 +24,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-save_image -resolution 0.1 {*}$options $build_dir/$::env(STAGE).png
+# RESOLUTION (um a pixel) and OUTPUT give the small picture of the README
+set resolution 0.1
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+set output $build_dir/$::env(STAGE).png
+if {[info exists ::env(OUTPUT)]} {
+    set output $::env(OUTPUT)
+}
+save_image -resolution $resolution {*}$options $output
