@@ -30,3 +30,40 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_sync.u_first"]
+modes  = ["func"]
+reason = "compute reset pin, asserted and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset_sync.u_sync.u_first"]
+modes  = ["func"]
+reason = "ring reset pin, asserted and released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_sync.u_sync.u_second", "u_ring_reset_sync.u_sync.u_second"]
+modes  = ["func"]
+reason = "each synchronized reset is seen by the other domain through a synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.u_command.request", "u_ring_node.u_command.acknowledge", "u_ring_node.u_snapshot.newest", "u_ring_node.u_snapshot.u_newest_sync.u_second"]
+reason = "four-phase handshakes of the ring commands and of the counter snapshot"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_command.held_limit", "u_ring_node.u_command.held_flush"]
+to     = ["u_ring_node.u_command.command_limit", "u_ring_node.u_command.command_flush"]
+reason = "command payload held by the ring side while its request is up, taken when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.u_snapshot.buffer_one", "u_ring_node.u_snapshot.buffer_zero"]
+reason = "snapshot buffers written only while the ring side selects the other one, selected by the synchronized buffer index"
