@@ -198,9 +198,11 @@ The clocks are asynchronous. LIMIT and FLUSH writes cross into clk by a
 four-phase request and acknowledge handshake with a held payload and two-flop
 synchronizers. The counters, the next limit and the flush state cross back
 as a snapshot that a free-running handshake renews and holds while the ring
-side samples it. The clock enters at mid-height on the west edge and is spread
-by a trunk running north and south. The SRAM clock pins hang on the register
-tree, so that they share the flops' arrival.
+side samples it. The clock enters on the west edge near mid-height and is
+spread by a trunk running north and south. Each SRAM clock pin has a buffer
+of its own beside its column, fed from a tree net one or two levels above
+the register leaves, so that the SRAMs share the flops' arrival (235 to
+267 ps against a mean of 247 ps at SS, run 04).
 
 7.2 Resets
 ----------
@@ -243,8 +245,10 @@ No chain ends on a synchronizer's first stage.
 The outline is 4:1 north to south. Its area is the standard-cell area of the
 first full synthesis plus the area of the nine SRAMs (9 x 16.72 x 84 um =
 12,640 um2), at a starting utilization of 52%. The planned 9,300 um2 of cells
-gives 42,200 um2, about 104 by 416 um. The outline is fixed from the measured
-area at RTL freeze.
+gives 42,200 um2, about 104 by 416 um. The first full synthesis at d = 2
+measured 10,050.65 um2 of cells (run 02 in runs/), which gives a core of
+104.49 by 419.04 um (43,786 um2) inside a die of 108.81 by 423.36 um. This
+outline is fixed at RTL freeze.
 
 The datapath is bit-sliced along the north-south axis with bit 0 at the
 south. A 384-bit register runs the full height at about 1.05 um a bit, so
@@ -270,8 +274,11 @@ ring_out_*, scan_out                 south   spread along the edge
 ==================================== ======= ====================================
 
 The grid uses rails on M1 and M2, straps on M5 and M6 and a mesh on M8 and
-M9, with supply pins on M9 straps that run the full height. Every SRAM's M4
-supply pins are crossed by M5 straps. Signals route on M1 to M7.
+M9, with supply pins on M9 straps that run the full height. M7 carries
+straps of 0.544 um at the mesh pitch of 21.6 um as well, because M6 and M8
+run in the same direction and the mesh could not otherwise reach the lower
+straps. Every SRAM's M4 supply pins are crossed by M5 straps. Signals route
+on M1 to M7.
 
 9 Timing budgets
 ================
@@ -308,6 +315,18 @@ the staging registers, 3,000 in the filter, sequencer, ports and ring, and
 about 11,000 flops. The first synthesis counts the cells, and DIGIT_BITS is
 then set to the allowed value nearest 50,000. The locked cell limit of
 100,000 is a ceiling against a runaway netlist.
+
+The measured sizes are given in the following table (runs 01, 02 and 04).
+Each unit came out near twice its planned size, so d = 2, the smallest
+allowed width, was taken, and the block stays about half over the plan.
+
+======================= ============= ==================================
+Netlist                 Cells         Note
+======================= ============= ==================================
+First synthesis, d = 4  87,278        single unit-level synthesis run
+Flow synthesis, d = 2   73,021        12,751 flops, 10,051 um2
+Routed, d = 2           85,379        with buffers, clock tree and taps
+======================= ============= ==================================
 
 11 Protocol model check
 =======================
