@@ -324,7 +324,7 @@ allowed width, was taken, and the block stays about half over the plan.
 Netlist                 Cells         Note
 ======================= ============= ==================================
 First synthesis, d = 4  87,278        single unit-level synthesis run
-Flow synthesis, d = 2   73,021        12,751 flops, 10,051 um2
+Flow synthesis, d = 2   73,021        72,288 before the last RTL fix
 Routed, d = 2           85,379        with buffers, clock tree and taps
 ======================= ============= ==================================
 
