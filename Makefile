@@ -9,9 +9,12 @@ PYTHON ?= python3
 
 UNIT_BENCHES := $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*.f))
 
-.PHONY: all test test-units model-check
+.PHONY: all test-units model-check
 
-all: test
+# Layout to GDS, then the hand-off views
+all:
+	$(MAKE) final gds
+	$(MAKE) handoff
 
 # Unit benches
 test-units: $(addprefix test-unit-,$(UNIT_BENCHES))

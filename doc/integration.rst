@@ -21,11 +21,15 @@ Abstract           build/handoff/bucket_engine.lef              make handoff
 Timing, slow       build/handoff/bucket_engine_SS.lib           make handoff
 Timing, fast       build/handoff/bucket_engine_FF.lib           make handoff
 Netlist            build/handoff/bucket_engine.v                make handoff
-Parasitics         build/handoff/bucket_engine.spef             make handoff
-Constraints        constraints/func.sdc, constraints/shift.sdc  committed
+Parasitics         build/handoff/bucket_engine_SS.spef,         make handoff
+                   bucket_engine_FF.spef
+Constraints        build/handoff/bucket_engine_func.sdc,        make handoff
+                   bucket_engine_shift.sdc
 ================== ============================================ ==========================
 
-The netlist holds the scan flops and chains. Each timing view is written in
+The netlist holds the scan flops and chains. The kit has one set of RC
+rules, so the two parasitic files differ only in their corner, and
+bucket_engine.spef is the slow one under its plain name. Each timing view is written in
 a session of its own with one corner loaded, from constraints without the
 driving cells of the ports, so that the fast view keeps its own
 clock-to-output delays.
