@@ -41,6 +41,20 @@ batch_latencies        208.0
 Synthesized cells      73,021
 ====================== ==================
 
+The second whole run, on commit 39c5c3f with the crossings listed and the
+same layout, passed every check, and its figures matched the record:
+
+::
+
+   PASS  crossings    8 of 8 items passed, 157 s
+   PASS  slack        36 of 36 items passed, 571 s
+   PASS  gatesim      22 of 22 items passed, 1355 s
+   PASS  ir           2 of 2 items passed, 1452 s
+   PASS  drc          3 of 3 items passed, 1461 s
+   PASS  mutants      2 of 2 items passed, 1478 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bucket_engine: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
 The project's own checks (make handoff, measure, scan-sim, xcheck and their
-failing cases) passed on the same layout. The second whole run, on commit
-39c5c3f with the crossings listed, is reported in the README.
+failing cases) passed on the same layout.

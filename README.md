@@ -57,12 +57,14 @@ Closed:
 - The Murphi models of the protocol (make model) and the tests of their
   counterexamples.
 - The routed layout with GDS, and the hand-off views (make handoff).
-- Every check of the first whole sign-off run but crossings, whose entries
-  were then added and passed on their own (run 05).
+- Sign-off: the whole `signoff run` on commit 39c5c3f ends in SIGNOFF PASS
+  (29 checks passed; frozen, antenna, rebuilt, levels and faults not
+  applicable), and the own checks (handoff, measure, scan-sim, xcheck and
+  their failing cases) pass on the same layout (run 05). The block is
+  signed off at that commit.
 
 Open:
 
-- SIGNOFF_RESULT
 - The size is about half over the planned 50,000 cells, although d = 2 is
   the smallest allowed digit width. Every arithmetic unit synthesized at
   about twice its planned size (run 01).
