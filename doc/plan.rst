@@ -245,10 +245,10 @@ No chain ends on a synchronizer's first stage.
 The outline is 4:1 north to south. Its area is the standard-cell area of the
 first full synthesis plus the area of the nine SRAMs (9 x 16.72 x 84 um =
 12,640 um2), at a starting utilization of 52%. The planned 9,300 um2 of cells
-gives 42,200 um2, about 104 by 416 um. The first full synthesis at d = 2
-measured 10,050.65 um2 of cells (run 02 in runs/), which gives a core of
-104.49 by 419.04 um (43,786 um2) inside a die of 108.81 by 423.36 um. This
-outline is fixed at RTL freeze.
+gives 42,200 um2, about 104 by 416 um. The synthesis at RTL freeze (d = 2)
+measured 10,112 um2 of cells, which gives a core of 104.598 by 419.04 um
+(43,831 um2) inside a die 4.32 um wider and taller. This outline is frozen
+in flow/settings.tcl.
 
 The datapath is bit-sliced along the north-south axis with bit 0 at the
 south. A 384-bit register runs the full height at about 1.05 um a bit, so

@@ -43,6 +43,10 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area   [expr {($cell_area + $sram_area) / $target_utilization}]
 set core_width  [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
 set core_height [snap_up [expr {$aspect_ratio * $core_width}] $macro_y_step]
+if {[info exists frozen_core_width]} {
+    set core_width  $frozen_core_width
+    set core_height $frozen_core_height
+}
 
 puts [format "Outline: cells %.1f um2, SRAMs %.1f um2, core %.3f x %.3f um (%.1f um2)" \
     $cell_area $sram_area $core_width $core_height [expr {$core_width * $core_height}]]

@@ -44,6 +44,11 @@ set site_name          asap7sc7p5t
 set target_utilization 0.52
 set aspect_ratio       4.0
 
+# Outline frozen at RTL freeze, from 10,112 um2 of cells and 12,640 um2 of
+# SRAM at 52%. Unset both to derive it again from the netlist.
+set frozen_core_width  104.598
+set frozen_core_height 419.040
+
 # The core sits one macro step inside the die, so that rails and straps end
 # short of the edge and only the M9 straps become supply pins.
 set core_margin        2.16

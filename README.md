@@ -32,7 +32,7 @@ unless the last column names another run of [runs/](runs/).
 | Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | sign-off goals |
 | Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | mont_mul unit bench |
 | Size | about 50,000 cells (ceiling 100,000) | 73,021 synthesized, 85,379 placed | run 01, sign-off size |
-| Outline | 4:1, from 52% at RTL freeze | core 104.49 x 419.04 um (4.01:1), 51.8% at floorplan | run 02 |
+| Outline | 4:1, from 52% at RTL freeze | core 104.598 x 419.04 um (4.01:1), 51.9% at floorplan | run 02 |
 | Utilization after routing | | 56.8% | sign-off placement |
 | SLVT share | <= 25% of cells | 8.0% | make measure |
 | Static IR drop, 3 mW a SRAM | <= 3% a rail | 0.95% | sign-off ir |
@@ -45,8 +45,10 @@ unless the last column names another run of [runs/](runs/).
 ## Status
 
 RTL freeze is declared at commit d26d3bb. The outline that the first full
-synthesis gave at 52% starting utilization (core 104.49 x 419.04 um, 12,640
-um2 of SRAM, 10,051 um2 of cells) is frozen with it. A later RTL change needs
+synthesis of that commit gave at 52% starting utilization (core 104.598 x
+419.04 um, 12,640 um2 of SRAM, 10,112 um2 of cells) is frozen with it in
+flow/settings.tcl. The frozen settings rebuild the signed-off layout byte for
+byte. A later RTL change needs
 a reason from a report, a review or a failing test, named in its commit.
 
 Closed:
