@@ -32,7 +32,7 @@ unless the last column names another run of [runs/](runs/).
 | Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | sign-off goals |
 | Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | mont_mul unit bench |
 | Size | about 50,000 cells (ceiling 100,000) | 73,021 synthesized, 85,379 placed | run 01, sign-off size |
-| Outline | 4:1, from 52% at RTL freeze | core 104.598 x 419.04 um (4.01:1), 51.9% at floorplan | run 02 |
+| Outline | 4:1, from 52% at RTL freeze | core 104.598 x 419.04 um (4.01:1), 51.9% at floorplan | flow/settings.tcl |
 | Utilization after routing | | 56.8% | sign-off placement |
 | SLVT share | <= 25% of cells | 8.0% | make measure |
 | Static IR drop, 3 mW a SRAM | <= 3% a rail | 0.95% | sign-off ir |
@@ -63,7 +63,8 @@ Closed:
   (29 checks passed; frozen, antenna, rebuilt, levels and faults not
   applicable), and the own checks (handoff, measure, scan-sim, xcheck and
   their failing cases) pass on the same layout (run 05). The block is
-  signed off at that commit.
+  signed off at that commit. Later commits change documents, records and
+  the frozen outline setting, which rebuilds the same layout byte for byte.
 
 Open:
 
