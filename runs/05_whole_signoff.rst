@@ -58,3 +58,8 @@ same layout, passed every check, and its figures matched the record:
 
 The project's own checks (make handoff, measure, scan-sim, xcheck and their
 failing cases) passed on the same layout.
+
+A third run, `make signoff` in a fresh clone of commit 992aa09, rebuilt every
+stage from synthesis to GDS and ended in SIGNOFF PASS (28 checks passed; lock
+not applicable there, since the clone had no locked copy beside it), with
+the record check matching runs/signoff.csv, and the own checks passed.

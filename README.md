@@ -65,6 +65,8 @@ Closed:
   their failing cases) pass on the same layout (run 05). The block is
   signed off at that commit. Later commits change documents, records and
   the frozen outline setting, which rebuilds the same layout byte for byte.
+  `make signoff` in a fresh clone of commit 992aa09 rebuilt every stage to GDS
+  and passed again (run 05).
 
 Open:
 
