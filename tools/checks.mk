@@ -6,7 +6,7 @@ CHECKS_DIR    ?= $(BUILD)/checks
 SCAN_NETLIST  ?= $(FINAL_NETLIST)
 SCAN_CHAINS   ?= $(FLOW_DIR)/7_scan_stitch.chains
 
-.PHONY: measure measure-bad scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad checks-bad
+.PHONY: measure measure-bad scan-sim scan-sim-bad xcheck xcheck-rtl xcheck-netlist xcheck-bad checks-bad hold-buffers clock-tree-report
 
 # -----------------------------------------------------------------------------
 # Layout figures
@@ -44,6 +44,35 @@ measure-bad:
 			|| { echo "measure-bad: no failure '$$expected'"; tail -20 $(CHECKS_DIR)/measure_bad.log; exit 1; }; \
 	done
 	@echo "measure-bad: the bad layout failed as expected"
+
+# -----------------------------------------------------------------------------
+# Hold buffers by endpoint class, clock tree as built
+# -----------------------------------------------------------------------------
+HOLD_BEFORE_DB    ?= $(FLOW_DIR)/8_place.odb
+HOLD_AFTER_DB     ?= $(FINAL_DB)
+HOLD_REPORT       ?= $(CHECKS_DIR)/hold_buffers.txt
+CLOCK_TREE_DB     ?= $(FINAL_DB)
+CLOCK_TREE_REPORT ?= $(CHECKS_DIR)/clock_tree.txt
+
+hold-buffers:
+	@test -s $(HOLD_AFTER_DB) || { echo "hold-buffers: no layout $(HOLD_AFTER_DB)"; exit 1; }
+	@mkdir -p $(dir $(HOLD_REPORT))
+	@rm -f $(HOLD_REPORT)
+	@HOLD_BEFORE_DB=$(HOLD_BEFORE_DB) HOLD_AFTER_DB=$(HOLD_AFTER_DB) REPORT=$(HOLD_REPORT) THREADS=2 \
+		$(PNR_RUN) scripts/hold_buffers.tcl > $(HOLD_REPORT:.txt=.log) 2>&1 \
+		|| { tail -20 $(HOLD_REPORT:.txt=.log); echo "hold-buffers: failed on $(HOLD_AFTER_DB)"; exit 1; }
+	@test -s $(HOLD_REPORT) || { echo "hold-buffers: no report $(HOLD_REPORT)"; exit 1; }
+	@cat $(HOLD_REPORT)
+
+clock-tree-report:
+	@test -s $(CLOCK_TREE_DB) || { echo "clock-tree-report: no layout $(CLOCK_TREE_DB)"; exit 1; }
+	@mkdir -p $(dir $(CLOCK_TREE_REPORT))
+	@rm -f $(CLOCK_TREE_REPORT)
+	@CLOCK_TREE_DB=$(CLOCK_TREE_DB) REPORT=$(CLOCK_TREE_REPORT) THREADS=2 \
+		$(PNR_RUN) scripts/clock_tree_report.tcl > $(CLOCK_TREE_REPORT:.txt=.log) 2>&1 \
+		|| { tail -20 $(CLOCK_TREE_REPORT:.txt=.log); echo "clock-tree-report: failed on $(CLOCK_TREE_DB)"; exit 1; }
+	@test -s $(CLOCK_TREE_REPORT) || { echo "clock-tree-report: no report $(CLOCK_TREE_REPORT)"; exit 1; }
+	@sed -n '1,/^Clock gates:/p' $(CLOCK_TREE_REPORT)
 
 # -----------------------------------------------------------------------------
 # Netlist simulation models
