@@ -171,3 +171,39 @@ xcheck-bad:
 	@echo "xcheck-bad: the stand-in failed as expected"
 
 checks-bad: measure-bad scan-sim-bad xcheck-bad
+
+# -----------------------------------------------------------------------------
+# Worst path of each timing class
+# -----------------------------------------------------------------------------
+PATH_CLASSES_DIR     ?= $(CHECKS_DIR)/path_classes
+PATH_CLASSES_TABLE   ?= $(CHECKS_DIR)/path_classes.txt
+PATH_CLASSES_THREADS ?= 2
+PATH_CLASSES_RUN      = THREADS=$(PATH_CLASSES_THREADS) PATH_CLASSES_DB=$(FINAL_DB) $(PNR_RUN) scripts/path_classes.tcl
+
+.PHONY: path-classes path-classes-bad
+
+# The four sessions run one after another, each with one corner's libraries.
+path-classes:
+	@test -s $(FINAL_DB) || { echo "path-classes: no final database $(FINAL_DB)"; exit 1; }
+	@mkdir -p $(PATH_CLASSES_DIR)
+	@rm -f $(PATH_CLASSES_TABLE)
+	@for session in "func SS" "func FF" "shift SS" "shift FF"; do \
+		set -- $$session; name=$(PATH_CLASSES_DIR)/$$1_$$2; \
+		rm -f $$name.txt; \
+		echo "path-classes: $$1 at $$2, log in $$name.log"; \
+		MODE=$$1 CORNER=$$2 PATH_CLASSES_REPORT=$$name.txt $(PATH_CLASSES_RUN) > $$name.log 2>&1 \
+			|| { grep -E "^(fail|Error)" $$name.log || tail -5 $$name.log; echo "path-classes: $$1 at $$2 failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/path_classes_table.py $(PATH_CLASSES_DIR) $(PATH_CLASSES_TABLE)
+
+# The shift FF report of the bad case declares class bk_in and has no row of it.
+path-classes-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@if $(PYTHON) scripts/path_classes_table.py tests/cases/path_classes_bad $(CHECKS_DIR)/path_classes_bad.txt \
+		> $(CHECKS_DIR)/path_classes_bad.log 2>&1; then \
+		echo "path-classes-bad: the bad reports passed"; exit 1; \
+	fi
+	@cat $(CHECKS_DIR)/path_classes_bad.log
+	@grep -qF "shift_FF.txt: class bk_in has no setup row" $(CHECKS_DIR)/path_classes_bad.log \
+		|| { echo "path-classes-bad: no failure on the missing class"; exit 1; }
+	@echo "path-classes-bad: the bad reports failed as expected"
