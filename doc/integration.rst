@@ -1,69 +1,399 @@
 ..
    =============================================================================
-   integration.rst : notes for integrating the bucket engine macro
+   integration.rst : placing, clocking and testing the bucket engine macro
    =============================================================================
 
-==============================
+===============================
 bucket_engine integration notes
-==============================
+===============================
 
-1 Views
-=======
+The bucket engine is one of the 64 engines in the column of the multi-scalar
+multiplication unit, between the point-distribution network on the west and
+the bucket-reduction unit on the east. It is one flat ASAP7 macro with nine
+fakeram_256x128 SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C, 5% OCV). The
+whole sign-off run on commit 39c5c3f signed it off. The layout built at
+commit 6b91f85 is the same layout, since its final DEF has the digest that
+this sign-off run checked. The tables printed by the generator described
+under Generated tables carry a comment saying so in the source of this
+document.
 
-The macro is handed over as the views listed in the following table. Each is
-built by ``make`` from the repository, and none is committed.
+1 Outline and placement
+=======================
 
-================== ============================================ ==========================
-View               File                                         Target
-================== ============================================ ==========================
-Layout             build/handoff/bucket_engine.gds              make handoff
-Abstract           build/handoff/bucket_engine.lef              make handoff
-Timing, slow       build/handoff/bucket_engine_SS.lib           make handoff
-Timing, fast       build/handoff/bucket_engine_FF.lib           make handoff
-Netlist            build/handoff/bucket_engine.v                make handoff
-Parasitics         build/handoff/bucket_engine_SS.spef,         make handoff
-                   bucket_engine_FF.spef
-Constraints        build/handoff/bucket_engine_func.sdc,        make handoff
-                   bucket_engine_shift.sdc
-================== ============================================ ==========================
+In the layout built at commit 6b91f85 the block is 108.918 um wide and
+423.36 um tall, with its core 2.16 um inside each edge (104.598 x 419.04 um).
+It is placed in orientation N in all 64 engines. The point port then faces
+west, the bucket port faces east, and the ring enters on the north edge and
+leaves on the south edge. A mirrored engine would turn a port away from its
+neighbour.
 
-The netlist holds the scan flops and chains. The kit has one set of RC
-rules, so the two parasitic files differ only in their corner, and
-bucket_engine.spef is the slow one under its plain name. Each timing view is written in
-a session of its own with one corner loaded, from constraints without the
-driving cells of the ports, so that the fast view keeps its own
-clock-to-output delays.
+The abstract blocks all layers from M1 to M9 over the whole block, so the
+chip routes no wire across it and reaches it only at its pins. Inside the
+block signals use M1 to M7, and M8 and M9 carry the grid.
 
-2 Placement in the column
-=========================
+The engines of the column must not abut. The ring and scan pins of the north
+and south edges do not line up, and some south pins sit at the x of a north
+pin of another signal (see Pins), so abutment would short them. A routing
+channel must be left between each engine and the next, in which the chip
+joins the ports listed under Pins and brings ring_clk, ring_rst_n, test_mode
+and scan_en to the north edge of the engine below. The block sets no height
+for this channel.
 
-The outline is 4:1 north to south. The point port and the clock pin lie on
-the west edge near mid-height, facing the point-distribution network. The
-bucket port lies on the east edge near mid-height, facing the
-bucket-reduction unit. The ring enters on the north edge and leaves on the
-south edge, so that the engines of the column chain their rings by abutment.
-Scan inputs are on the north edge and scan outputs on the south edge, so the
-chains of the column can be joined the same way.
-
-Supply pins are M9 straps that run the full height of the block. The top
-level feeds them from its own mesh. The block's own static drop is within
-3% of the supply at the workload's power, and the drop of the levels above
-adds to it, so the top level must keep its share within the chip's budget.
-Signals stay on M1 to M7, and M8 and M9 over the block carry only the grid.
-
-3 Clocks and resets
-===================
-
-clk must be 1.0 GHz or slower, and ring_clk at most a quarter of its
-frequency. The port budgets count from the mean clock arrival at the block's
-registers, as the liberty views state. rst_n and ring_rst_n may be driven
-asynchronously. Their minimum lengths are given in the interface
-specification (doc/interface.rst, section 8).
-
-4 Test
+2 Pins
 ======
 
-test_mode is static. In shift mode both clocks run at 100 MHz with scan_en
-and test_mode at 1. Chains 0 to 6 shift on clk and chain 7 on ring_clk. The
-scan flops of ASAP7 have only an inverted output, so the value at scan_out
-is inverted at each flop, as the scan shift simulation of the project shows.
+.. Printed by scripts/integration_tables.py (pins)
+
+The signal pins of the layout built at commit 6b91f85 are listed by edge in
+the following table. Positions are pin centres along the edge, in um from the
+south-west corner of the block.
+
+===== =================== ====== ===== ========= ======= ====
+Edge  Ports               Dir    Layer From (um) To (um) Pins
+===== =================== ====== ===== ========= ======= ====
+west  pt_data[63:0]       input  M4    270.732   280.428 64
+west  clk                 input  M4    280.668   280.668 1
+west  pt_valid            input  M4    295.212   295.212 1
+west  pt_ready            output M4    295.788   295.788 1
+west  rst_n               input  M4    306.252   306.252 1
+east  bk_data[63:0]       output M4    254.700   260.748 64
+east  bk_ready            input  M4    262.476   262.476 1
+east  bk_valid            output M4    296.268   296.268 1
+north scan_in[7]          input  M5    0.780     0.780   1
+north ring_in_data[31:0]  input  M5    14.700    19.788  32
+north ring_in_valid       input  M5    16.812    16.812  1
+north ring_clk            input  M5    16.908    16.908  1
+north ring_rst_n          input  M5    17.676    17.676  1
+north test_mode           input  M5    17.772    17.772  1
+north scan_en             input  M5    57.324    57.324  1
+north scan_in[6:0]        input  M5    106.860   108.108 7
+south ring_out_data[31:0] output M5    13.644    20.172  32
+south ring_out_valid      output M5    17.580    17.580  1
+south scan_out[7:0]       output M5    35.532    36.204  8
+===== =================== ====== ===== ========= ======= ====
+
+Each signal pin is a shape of 0.024 x 0.084 um at the die edge, on M4 on the
+west and east edges and on M5 on the north and south edges. The block was
+timed with a BUFx4_ASAP7_75t_R driving each input and 5 fF on each output.
+A weaker driver or a larger load is outside what was timed.
+
+Counting from the north end of the column, the south ports of each engine
+feed the north ports of the next: ring_out_valid and ring_out_data[i] feed
+ring_in_valid and ring_in_data[i], and scan_out[k] feeds scan_in[k] for each
+chain k. The north ports of the first engine and the south ports of the last
+are the ends of the ring and of the chains at the chip.
+
+.. Printed by scripts/integration_tables.py (joins)
+
+The ports that meet between an engine and the engine south of it are given in
+the following table, with x ranges from the layout built at commit 6b91f85.
+
+======================== ================ ======================== ================== ===================
+South port, engine above x (um)           North port, engine below x (um)             Largest offset (um)
+======================== ================ ======================== ================== ===================
+ring_out_valid           17.580 to 17.580 ring_in_valid            16.812 to 16.812   0.768
+ring_out_data[31:0]      13.644 to 20.172 ring_in_data[31:0]       14.700 to 19.788   2.304
+scan_out[6:0]            35.532 to 36.204 scan_in[6:0]             106.860 to 108.108 72.576
+scan_out[7]              35.628 to 35.628 scan_in[7]               0.780 to 0.780     34.848
+======================== ================ ======================== ================== ===================
+
+In the layout built at commit 6b91f85, 16 south pins share their x position
+with a north pin of another signal (for example ring_out_data[10] and
+ring_in_data[15], both at 14.796 um).
+
+3 Clocks
+========
+
+The two clocks are listed in the following table. They are asynchronous in
+both modes, and all crossings between them are synchronized inside the block
+(design specification, Clocks). The chip therefore needs no phase relation
+between them. In operation ring_clk must run at no more than a quarter of
+the frequency of clk (interface specification, Ports).
+
+========= =================== ============ ============= ==================================
+Clock     Pin                 Mode func    Mode shift    Logic
+========= =================== ============ ============= ==================================
+clk       west, M4, y 280.668 1.0 ns       10.0 ns       compute, pt_*, bk_*, chains 0 to 6
+ring_clk  north, M5, x 16.908 10.0 ns      10.0 ns       ring node, ring_*, chain 7
+========= =================== ============ ============= ==================================
+
+The block was closed with 30 ps of setup and 10 ps of hold uncertainty on
+both clocks, with 5% derates on cells and wires and 10% on the SRAMs. Clock
+jitter and skew at the chip beyond that uncertainty must be covered by the
+chip.
+
+The port budgets of the constraints are given in the following table. A
+budget is the part of the period left outside the block. An input must arrive
+at most this long after the clock edge, and an output must be captured outside
+in this much time before the next edge. Both count from the mean arrival of
+the clock at the registers of the block, not from the clock pin, as the
+design specification (Timing budgets) sets out. The minimum delays are 0 on
+all ports, so hold was closed for an input that changes no earlier than the
+edge at the registers.
+
+================ =============================== ============================= ========= ========= ==========
+Interface        Inputs                          Outputs                       Clock     func      shift
+================ =============================== ============================= ========= ========= ==========
+Point port       pt_valid, pt_data               pt_ready                      clk       500 ps    4 ns
+Bucket port      bk_ready                        bk_valid, bk_data             clk       450 ps    4 ns
+Register ring    ring_in_valid, ring_in_data     ring_out_valid, ring_out_data ring_clk  4 ns      4 ns
+Compute reset    rst_n                                                         clk       500 ps    4 ns
+Ring reset       ring_rst_n                                                    ring_clk  500 ps    4 ns
+Scan, compute    scan_in[6:0]                    scan_out[6:0]                 clk       500 ps    4 ns
+Scan, ring       scan_in[7]                      scan_out[7]                   ring_clk  500 ps    4 ns
+================ =============================== ============================= ========= ========= ==========
+
+test_mode and scan_en are held by case analysis in both modes (see Scan and
+test) and are not timed as data. The reset pins may change at any time.
+Outside test mode each reaches only the synchronizer of its clock, over a
+wire bounded to one compute period.
+
+The Liberty views hold the arcs from the clock pins with the clock insertion
+delay of the block included, so chip timing uses them directly. The ring
+joins and the scan joins listed under Pins are register-to-register paths
+between two engines. Their hold depends on the clock skew between the two
+engines, and must be checked at the chip with the Liberty views.
+
+.. Printed by scripts/integration_tables.py (clock arrival)
+
+The mean arrival of each clock at the registers, counted from its clock pin,
+is given in the following table from the whole sign-off run on commit 39c5c3f.
+
+======== ====== ======
+Clock    SS     FF
+======== ====== ======
+clk      247 ps 151 ps
+ring_clk 126 ps 81 ps
+======== ====== ======
+
+4 Resets
+========
+
+Each engine has two active-low resets, rst_n for the compute logic and
+ring_rst_n for the ring node. Each passes a two-flop synchronizer in its clock
+domain, which is bypassed while test_mode is 1, and then resets the flops of
+that domain synchronously (design specification, Resets). What each reset does
+at the ports is given in the interface specification (Resets).
+
+At power-up the resets are applied in the following order.
+
+1. test_mode and scan_en are held at 0, and clk and ring_clk are started.
+2. rst_n and ring_rst_n are pulled low, in either order.
+3. Both stay low at least for the minimum lengths below, with both clocks
+   running.
+4. They are released in either order. Each reset ends two to three cycles of
+   its clock after its pin rises.
+5. pt_ready and bk_valid stay 0 while the compute reset is in effect, so the
+   point source needs no other signal. Once STATUS bit 0 reads 0 over the
+   ring, all registers hold their reset values.
+
+The minimum lengths are given in the following table. Each reset takes effect
+two cycles of its clock after its pin falls.
+
+============ =============================== ====================
+Reset        Minimum low time                At 1.0 GHz / 100 MHz
+============ =============================== ====================
+rst_n        8 clk and 5 ring_clk cycles     50 ns
+ring_rst_n   4 ring_clk cycles               40 ns
+============ =============================== ====================
+
+A reset of one domain alone has the effects given in the following table.
+Both resets together, overlapping in any order, leave the block as after
+power-up.
+
+============ ======================================== ================================ ========================================
+Reset alone  Inside the block                         At the ports                     Other domain
+============ ======================================== ================================ ========================================
+rst_n        Every bucket and both banks are emptied, pt_ready and bk_valid are 0      The ring keeps passing words. From at
+             LIMIT returns to 64 and the counters are                                  most three ring cycles after the reset
+             cleared. A flush and a ring command                                       takes effect until it is seen to end,
+             still crossing are cancelled, and a                                       the node refuses the compute registers
+             point record in progress and the bucket                                   (status 1) and STATUS bit 0 reads 1. The
+             beats not yet taken are dropped.                                          counter holding register is cleared.
+ring_rst_n   The ring node and the counter holding    ring_out_valid is 0, and words   The compute logic runs on. A command
+             register are reset.                      arriving on ring_in are lost     whose response had already left is
+                                                                                       carried out once.
+============ ======================================== ================================ ========================================
+
+Because a ring node in reset drops the words that reach it, a ring reset
+of one engine stops the ring of the whole column while it lasts. A compute
+reset of one engine does not disturb the others.
+
+5 Power
+=======
+
+The block has one supply, VDD at 0.63 V at SS, with VSS as its ground. Both
+are pins on M9 straps.
+
+.. Printed by scripts/integration_tables.py (supply pins)
+
+The supply pins of the layout built at commit 6b91f85 are given in the
+following table, with strap centres in um from the west edge.
+
+=== ===== ====== ======= ====== ================================ ===========
+Net Layer Width  Pitch   Straps Centres (um)                     Length
+=== ===== ====== ======= ====== ================================ ===========
+VDD M9    1.6 um 21.6 um 5      8.06, 29.66, 51.26, 72.86, 94.46 full height
+VSS M9    1.6 um 21.6 um 5      4.86, 26.46, 48.06, 69.66, 91.26 full height
+=== ===== ====== ======= ====== ================================ ===========
+
+The straps reach the north and south edges at the same x in every engine, so
+a chip strap on M9 at the same centres continues them across the channels.
+The static drop of the block was computed with each M9 strap held at the
+supply over its whole length, so the grid of the chip must feed the straps
+along their length and not only at the ends of the column.
+
+.. Printed by scripts/integration_tables.py (power)
+
+The power figures of the whole sign-off run on commit 39c5c3f are given in the
+following table, at SS in mode func with the activity of the workload run of
+the testbench.
+
+============================== =============== ====================================
+Figure                         Value           Note
+============================== =============== ====================================
+Workload power, total          73.9 mW
+Workload power, standard cells 21.5 mW
+Workload power, SRAMs          52.4 mW         9 SRAMs, typical view plus 3 mW each
+Leakage, total                 2.01 mW         included in the workload power
+Leakage, SRAMs                 1.16 mW         typical view
+Static IR drop, VDD            0.83% (5.25 mV) 28% of 3%, leaving 2.17% (13.6 mV)
+Static IR drop, VSS            0.95% (6.00 mV) 32% of 3%, leaving 2.05% (12.9 mV)
+============================== =============== ====================================
+
+The budget of the chip is taken to be the limit per rail of the design
+specification (Power), since no separate chip figure is given. Static drops
+add from level to level, so the mesh, bumps and package of the chip must keep
+their drop at the M9 pins of the block within the share that the table
+leaves. The SRAM figures rest on the typical SRAM view and on the planning
+figure per SRAM, so the power and the drop are estimates. The
+activity comes from a simulation without cell delays, which leaves out glitch
+power. SLVT cells are 8.0% of the cells (limit 25%), as measured by make
+measure on the layout of the whole sign-off run on commit 39c5c3f.
+
+6 Scan and test
+===============
+
+Scan is full. All flops except the 16 of the reset and crossing
+synchronizers are SDFH scan flops on eight chains. The chains run
+from the north edge to the south edge, chains 0 to 6 on clk and chain 7 on
+ring_clk, and are stitched by place after global placement.
+
+.. Printed by scripts/integration_tables.py (scan chains)
+
+The scan chains of the layout built at commit 6b91f85 are given in the
+following table, traced from scan_in to scan_out through the routed nets.
+
+===== ======== ===== ========== =========== ================== =================
+Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
+===== ======== ===== ========== =========== ================== =================
+0     clk      1,814 scan_in[0] scan_out[0] 0                  non-inverting
+1     clk      1,814 scan_in[1] scan_out[1] 0                  non-inverting
+2     clk      1,814 scan_in[2] scan_out[2] 0                  non-inverting
+3     clk      1,814 scan_in[3] scan_out[3] 0                  non-inverting
+4     clk      1,814 scan_in[4] scan_out[4] 0                  non-inverting
+5     clk      1,814 scan_in[5] scan_out[5] 0                  non-inverting
+6     clk      1,814 scan_in[6] scan_out[6] 0                  non-inverting
+7     ring_clk 61    scan_in[7] scan_out[7] 0                  inverting
+===== ======== ===== ========== =========== ================== =================
+
+The ASAP7 scan flop SDFH has only the QN output, and the stitch connects each
+QN straight to the SI of the next flop with nothing to restore the polarity,
+so a chain inverts once at each flop. A chain of even length is therefore
+non-inverting from scan_in to scan_out and a chain of odd length inverts. The
+table gives the parity after tracing the routed nets, repair buffers included.
+The scan shift simulation (make scan-sim) checks the same rule on the final
+netlist, and it passed among the project checks of the whole sign-off run on
+commit 39c5c3f. A chain joined through n engines inverts when it inverts in
+one engine and n is odd.
+
+The test controls are used as the following table shows. test_mode is
+static, and in shift both clocks run at 100 MHz.
+
+========== =========== ===== =====================================================
+Signal     Operation   Shift Effect at 1
+========== =========== ===== =====================================================
+test_mode  0           1     bypasses both reset synchronizers, so that rst_n and
+                             ring_rst_n act at the next edge of their clocks
+scan_en    0           1     selects SI at all scan flops and holds all clock
+                             gates open
+========== =========== ===== =====================================================
+
+The specification and the constraints define no capture mode. With test_mode
+at 1 and scan_en at 0, a capture at up to 100 MHz would have its data paths
+covered by the func timing at 1.0 GHz and its reset bypass by the shift
+timing. This follows from the constraints and was not checked by a separate
+run. A capture at 1.0 GHz is not timed.
+
+7 Hand-off views
+================
+
+make handoff writes the views of the following table into build/handoff from
+the final layout. None of them is committed. Each timing view is written in a
+session with the libraries of one corner alone, from copies of the
+constraints without the driving cells of the ports.
+
+================= ======================= ====== ===== ==========================================
+View              File                    Corner Mode  Note
+================= ======================= ====== ===== ==========================================
+Layout            bucket_engine.gds       any    any   copy of the final GDS, SRAMs as abstracts
+Abstract          bucket_engine.lef       any    any   written in the SS func session
+Netlist           bucket_engine.v         any    any   scan-inserted, with clock tree and repair
+Timing, slow      bucket_engine_SS.lib    SS     func
+Timing, fast      bucket_engine_FF.lib    FF     func
+Parasitics, slow  bucket_engine_SS.spef   SS     any   also under the name bucket_engine.spef
+Parasitics, fast  bucket_engine_FF.spef   FF     any
+Constraints       bucket_engine_func.sdc  SS     func  budgets against a register pin
+Constraints       bucket_engine_shift.sdc SS     shift budgets against a register pin
+================= ======================= ====== ===== ==========================================
+
+The written constraints place each port budget against the clock pin of the
+register whose arrival is nearest the mean (-reference_pin), which is how the
+mean arrival given under Clocks appears in them. No timing view is written in
+mode shift. The func views carry setup, hold and clock-to-output arcs on
+scan_in and scan_out as well.
+
+8 Known limits
+==============
+
+The following limits apply to the figures and views above.
+
+* The SRAM has a typical view only, which serves both the SS and the FF
+  corner with a 10% derate. SRAM timing, power and IR drop are estimates.
+  The kit has no SRAM layout, so the GDS holds the SRAMs as abstracts, and
+  DRC and LVS take them as their LEF pins.
+* The DRC of the whole sign-off run on commit 39c5c3f ran 258 rules of the
+  ASAP7 deck on 95 of the 473 windows of the die, so the other windows are
+  unchecked. Its 45,450 markers lie in 13 rules that stock blocks break too
+  and were not judged.
+* The kit has no LVS deck. The same run traced the metal and vias of the GDS
+  to the pins of the cells (no short, no open net of 90,741, all 222 ports
+  labelled) and extracted no device.
+* The kit has one set of RC rules, so the two parasitic files differ only in
+  their corner.
+* No test patterns were generated, and fault coverage is not known.
+* The size is about half over the planned 50,000 cells (85,379 placed cells
+  at the smallest allowed digit width).
+* Global routing ends with three gcell edges over the layer reserve, which
+  detailed routing clears with no violation.
+* Six mutants survive the top-level testbench, each for a written reason.
+* About 2,850 hold buffers were added at the clock tree and are not broken
+  down by path.
+
+9 Generated tables
+==================
+
+The pin, join, supply pin, power, clock arrival and scan chain tables are
+printed by scripts/integration_tables.py. It reads the final DEF, the chain
+summary of the scan stitch, the report of the sign-off run with its
+per-instance power table, and the locked limits. It stops on a missing file
+or on a line that it cannot parse, and warns when the DEF is not the one
+that the sign-off report checked. After the layout or the sign-off run
+changes, the tables are printed again and pasted in place, with the run
+names set to the new runs:
+
+::
+
+   python3 scripts/integration_tables.py \
+       --layout-run "the layout built at commit 6b91f85" \
+       --signoff-run "the whole sign-off run on commit 39c5c3f"
