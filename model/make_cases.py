@@ -42,6 +42,7 @@ OP_RACE_SUMMARY   = 19
 OP_HELD           = 20
 OP_FLUSH_REPEAT   = 21
 OP_RESET_PHASE    = 22
+OP_RING_STRETCH   = 23
 
 # Point flag: beat 0 sent with every reserved bit set
 POINT_RESERVED_ONES = 0x8000
@@ -355,6 +356,10 @@ class Script:
             resume = len(self.records)
         self._op(OP_RESET_PHASE, kind, percent, resume)
 
+    def ring_stretch(self, picoseconds):
+        """Stretches the next low phase of ring_clk."""
+        self._op(OP_RING_STRETCH, 0, 0, picoseconds)
+
     def _deferred_pending(self):
         batches = [self.engine.open] + ([self.engine.computing] if self.engine.computing else [])
         return any(deferred for batch in batches for _, _, _, deferred in batch.entries)
@@ -417,6 +422,10 @@ def negate(point):
 # cycles into it. These figures were measured at the ports and move if the
 # crossing or the copy changes, which the race summary then reports.
 RACE_DELAYS = list(range(44, 72, 2))
+
+# A flush with nothing stored takes about 140 cycles, so a ring cycle
+# stretched by 400 ns keeps its FLUSH request up well past its end.
+FLUSH_STRETCH_PS = 400000
 COPY_RACES = [(0, 10), (0, 20)]
 
 def run_workload():
@@ -623,6 +632,16 @@ def run_flush():
     script.flush(wait=False)
     script.point(101, script.new_point())
     script.point(101, script.new_point())
+    script.flush()
+    script.wait_flush()
+
+    # The same with the acknowledge held up by a long ring cycle, so that
+    # the flush has ended and the points are entered while the FLUSH request
+    # is still up. A second delivery of it would flush the first point alone.
+    script.flush(wait=False)
+    script.ring_stretch(FLUSH_STRETCH_PS)
+    script.point(102, script.new_point())
+    script.point(102, script.new_point())
     script.flush()
     script.wait_flush()
 
