@@ -135,3 +135,62 @@ checks-ci: flow-ci
 picture:
 	STAGE=final/bucket_engine RESOLUTION=0.5 OUTPUT=doc/images/bucket_engine.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# =============================================================================
+# Reset testbench
+# =============================================================================
+
+RESET_DIR    = $(BUILD)/resets
+RESET_SIM    = $(SIM_RUN) -f tb/reset/reset.f --top reset_tb
+RESET_CASES  = first_access mid_compute mid_ring both command_crossing snapshot_crossing
+RESET_PHASED = command_crossing snapshot_crossing
+RESET_ORDERS = both compute_first ring_first
+RESET_SEEDS  = 1 2
+RESET_LATE   = first_access command_crossing snapshot_crossing
+RESET_CHECK  = check() { if [ $$1 -eq 0 ] && [ "$$(tail -n 1 $$2)" = "RESET PASS $$4" ] && ! grep -q MISMATCH $$2; \
+               then figures=$$(grep '^FIGURE' $$2 | cut -d' ' -f2- | paste -sd, -); echo "PASS $$3$${figures:+: $$figures}"; \
+               else echo "FAIL $$3, see $$2"; failed=1; fi; }
+
+.PHONY: test-resets test-resets-bad
+
+# The random start needs the simulator's own option, which tools/tools.mk
+# gives as SIM_RANDOM_START (seed, module); without it those runs fail.
+# The phased runs move the ring edges over four phases of clk, and the late
+# runs let a synchronizer flop resolve one edge late at random.
+test-resets:
+	@mkdir -p $(RESET_DIR)
+	@failed=0; $(RESET_CHECK); \
+	for case in $(RESET_CASES); do \
+		log=$(RESET_DIR)/$$case.log; \
+		$(RESET_SIM) +case=$$case > $$log 2>&1; check $$? $$log $$case $$case; \
+	done; \
+	for case in $(RESET_PHASED); do \
+		log=$(RESET_DIR)/$${case}_phased.log; \
+		$(RESET_SIM) +case=$$case +ring_period_ns=10.25 > $$log 2>&1; check $$? $$log $${case}_phased $$case; \
+	done; \
+	for case in $(RESET_LATE); do for seed in $(RESET_SEEDS); do \
+		name=$${case}_late_$$seed; log=$(RESET_DIR)/$$name.log; \
+		$(RESET_SIM) +case=$$case +sync_seed=$$seed > $$log 2>&1; check $$? $$log $$name $$case; \
+	done; done; \
+	for order in $(RESET_ORDERS); do for seed in $(RESET_SEEDS); do \
+		name=random_$${order}_$$seed; log=$(RESET_DIR)/$$name.log; \
+		if [ -z "$(strip $(call SIM_RANDOM_START,1,bucket_engine))" ]; then \
+			echo "FAIL $$name: no random start option, SIM_RANDOM_START is not set"; failed=1; continue; \
+		fi; \
+		$(RESET_SIM) $(call SIM_RANDOM_START,$$seed,bucket_engine) +case=random_start +order=$$order +seed=$$seed \
+			> $$log 2>&1; check $$? $$log $$name random_start; \
+	done; done; \
+	exit $$failed
+
+# A compute reset of 8 clk cycles, under 5 ring_clk cycles, must let a
+# command that crosses during the reset through.
+test-resets-bad:
+	@mkdir -p $(RESET_DIR)
+	@if $(RESET_SIM) +case=command_crossing +compute_reset_ns=8 > $(RESET_DIR)/bad.log 2>&1; then \
+		echo "test-resets-bad: the short reset passed"; exit 1; \
+	fi
+	@grep -qE "^MISMATCH .*: LIMIT reads 9 after a compute reset [0-9]+ cycles into its crossing" $(RESET_DIR)/bad.log \
+		|| { echo "test-resets-bad: no cancelled command seen through"; tail -20 $(RESET_DIR)/bad.log; exit 1; }
+	@grep -q "^RESET FAIL command_crossing" $(RESET_DIR)/bad.log \
+		|| { echo "test-resets-bad: no verdict line"; exit 1; }
+	@echo "test-resets-bad: the short reset failed as expected"
