@@ -25,6 +25,20 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
+# Root at the centre
+# -----------------------------------------------------------------------------
+# The clock pin sits on the west edge above mid-height. A root buffer at the
+# core centre gives the tree builder two balanced halves north and south, and
+# took the register insertion spread from 66 to 44 ps and the hold buffers
+# from 1,730 to 1,086 (run 09).
+set dbu  [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+insert_buffer -net $compute_clock_port -buffer_cell $clock_root_buffer \
+    -location [list $centre_x $centre_y] -buffer_name clock_root -net_name clock_root
+
+# -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
 clock_tree_synthesis \
@@ -64,8 +78,6 @@ proc tree_nets {root} {
 # Each SRAM gets a buffer of its own in the rows beside its column, fed from
 # the nearest net one or two levels above the register leaves. Its clock then
 # arrives with the flops' and not behind a long leaf wire.
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set west_edge [expr {[$core xMin] / double($dbu)}]
 set east_edge [expr {[$core xMax] / double($dbu)}]

@@ -3,7 +3,7 @@
 # =============================================================================
 
 set ::clock_tree_built 1
-set stage_input 11_detail_route
+set stage_input 11_eco
 source flow/open.tcl
 set_propagated_clock [all_clocks]
 

@@ -112,6 +112,15 @@ for {set k 0} {$k < 3} {incr k} {
     }
 }
 
+# Partial density limit east of the inner bank column. It starts after the
+# end caps of the rows there, because the placer's checks count a fixed cell
+# under any blockage as a fault.
+set tap_width   [expr {double([[[ord::get_db] findMaster $tap_cell] getWidth]) / $dbu}]
+set band_low_x  [expr {[snap_up [expr {$west_inner_x + $sram_width + $macro_halo}] $site_width] + $tap_width}]
+set band_high_x [expr {$band_low_x + $pin_band_width}]
+create_blockage -region [list $band_low_x $core_margin $band_high_x [expr {$core_margin + $core_height}]] \
+    -max_density $pin_band_density
+
 if {[llength $placed] != [llength $srams]} {
     error "Floorplan: [llength $srams] SRAMs in the netlist, [llength $placed] placed"
 }

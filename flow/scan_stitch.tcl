@@ -1,5 +1,5 @@
 # =============================================================================
-# scan_stitch.tcl : scan chains stitched north to south by place
+# scan_stitch.tcl : scan chains stitched by clock gate and place
 # =============================================================================
 
 set stage_input 6_global_place
@@ -65,15 +65,70 @@ proc chain_order {flops} {
     return $ordered
 }
 
-# The compute flops are cut into vertical bands of equal count by x, one band
-# a chain, so that every chain runs from the north edge to the south edge.
+# Clock gate that drives a clock pin, or "" on a free branch
+proc clock_gate {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return [[$driver getInst] getName]
+    }
+    return ""
+}
+
+# Flops behind one clock gate share a branch of the tree, and a hop between
+# them has almost no clock skew, so that it needs no hold buffer. The compute
+# flops are therefore taken a gate at a time. Gates are cut into vertical
+# bands of equal flop count by x, one band a chain, so that every chain still
+# runs from the north edge to the south edge. Free flops count as groups of
+# one.
+set groups [dict create]
+foreach flop [dict get $domains clk] {
+    lassign $flop inst x y
+    set gate [clock_gate [$inst findITerm CLK]]
+    if {$gate eq ""} {
+        set gate [$inst getName]
+    }
+    dict lappend groups $gate $flop
+}
+
+set keyed {}
+dict for {gate flops} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+        set sum_x [expr {$sum_x + [lindex $flop 1]}]
+        set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    set count [llength $flops]
+    lappend keyed [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] [lsort -real -index 1 $flops]]
+}
+
 set compute_chains [expr {$scan_chains - 1}]
-set compute [lsort -real -index 1 [dict get $domains clk]]
+set compute {}
+foreach group [lsort -real -index 0 $keyed] {
+    lappend compute {*}[lindex $group 2]
+}
 set per_chain [expr {int(ceil(double([llength $compute]) / $compute_chains))}]
+
+# Group of each flop, and the order of groups from north to south
+set group_of [dict create]
+foreach group $keyed {
+    foreach flop [lindex $group 2] {
+        dict set group_of [lindex $flop 0] [lindex $group 1]
+    }
+}
+
 set chains {}
 for {set chain 0} {$chain < $compute_chains} {incr chain} {
     set band [lrange $compute [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    dict set chains $chain [chain_order $band]
+    set by_group [dict create]
+    foreach flop $band {
+        dict lappend by_group [dict get $group_of [lindex $flop 0]] $flop
+    }
+    set ordered {}
+    foreach centre_y [lsort -real -decreasing [dict keys $by_group]] {
+        lappend ordered {*}[chain_order [dict get $by_group $centre_y]]
+    }
+    dict set chains $chain $ordered
 }
 dict set chains $ring_chain [chain_order [dict get $domains ring_clk]]
 

@@ -4,6 +4,9 @@
 
 set design             bucket_engine
 set build_dir          build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set build_dir $::env(FLOW_DIR)
+}
 set thread_count       8
 
 # -----------------------------------------------------------------------------
@@ -66,6 +69,12 @@ set east_pattern       {*bucket_ram%d*}
 set pin_channel        4.32
 set macro_halo         2.16
 set min_row_height     14.0
+
+# The write-data logic of both banks gathers east of the inner column, and the
+# point data that it takes runs the full height there. A density limit on a
+# band beside the column spreads those vertical wires over more tracks.
+set pin_band_width     8.0
+set pin_band_density   40
 set tap_cell           TAPCELL_ASAP7_75t_R
 set tap_distance       25
 
@@ -117,15 +126,18 @@ set setup_margin       0
 # The platform estimates clock wires at 51 ohm/um, but the trunk and branches
 # run on M5 at 19 ohm/um, so the tree is sized for M5.
 set clock_wire_layer   M5
+set compute_clock_port clk
 set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_max_skew     40
 set clock_max_slew     55
 set sram_clock_pin     clk
 
-# Sign-off times hold at FF on extracted wires. The margin covers the gap
-# between those and the estimates that the repairs see.
-set hold_margin        15
+# Sign-off times hold at FF on extracted wires. The margin covers the usual
+# gap between those and the estimates that the repairs see, which is under
+# 1 ps at the median on scan paths (run 09). Rarer wider gaps are left to
+# the ECO stage, which repairs on extracted wires.
+set hold_margin        5
 
 # -----------------------------------------------------------------------------
 # Scan
