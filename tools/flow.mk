@@ -3,6 +3,7 @@
 # =============================================================================
 
 FLOW_DIR      ?= build/flow
+export FLOW_DIR
 SYNTH_THREADS ?= 8
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 
@@ -21,7 +22,7 @@ export LAYOUT_TOOL_SETUP = tools/layout_setup.tcl
 FINAL_DIR      = $(FLOW_DIR)/final
 GDS_RUN        = klayout -zz -r flow/gds_merge.py
 
-.PHONY: synth floorplan place cts route final gds flow-ci flow-checks check-floorplan check-floorplan-bad signoff-early eqcheck FORCE
+.PHONY: synth floorplan place cts route eco final gds flow-ci flow-checks check-floorplan check-floorplan-bad signoff-early eqcheck FORCE
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -80,6 +81,8 @@ $(eval $(call layout_stage,9_cts,flow/cts.tcl,8_place,$(FLOW_DIR)/8_place.odb))
 $(eval $(call layout_stage,10_global_route,flow/global_route.tcl,9_cts,$(FLOW_DIR)/9_cts.odb))
 $(eval $(call layout_stage,11_detail_route,flow/detail_route.tcl,10_global_route,$(FLOW_DIR)/10_global_route.odb))
 
+$(eval $(call layout_stage,11_eco,flow/eco.tcl,11_detail_route,$(FLOW_DIR)/11_detail_route.odb))
+
 cts: $(FLOW_DIR)/9_cts.stamp
 	@sed -n '/^Setup at SS/,/^tns/p;/^Hold at/,/^tns/p;/^SLVT/p' $(FLOW_DIR)/9_cts.log
 
@@ -87,11 +90,14 @@ route: $(FLOW_DIR)/11_detail_route.stamp
 	@grep -hE "GRT-9010|GRT-9011" $(FLOW_DIR)/10_global_route.log | tail -2
 	@grep -hE "Number of violations|^Antenna" $(FLOW_DIR)/11_detail_route.log | tail -2
 
+eco: $(FLOW_DIR)/11_eco.stamp
+	@grep -hE "^ECO:|^ECO run time|^Antenna" $(FLOW_DIR)/11_eco.log
+
 # -----------------------------------------------------------------------------
 # Final views and GDS
 # -----------------------------------------------------------------------------
-$(FLOW_DIR)/12_final.stamp: $(FLOW_DIR)/11_detail_route.stamp FORCE
-	$(call stage,12_final,$(LAYOUT_COMMON) flow/finish.tcl $(FLOW_DIR)/11_detail_route.odb,$(FINAL_DIR)/bucket_engine.odb $(FINAL_DIR)/bucket_engine.def $(FINAL_DIR)/bucket_engine.v $(FINAL_DIR)/bucket_engine.png,$(PNR_RUN) flow/finish.tcl && STAGE=final/bucket_engine $(PICTURE_RUN) flow/picture.tcl)
+$(FLOW_DIR)/12_final.stamp: $(FLOW_DIR)/11_eco.stamp FORCE
+	$(call stage,12_final,$(LAYOUT_COMMON) flow/finish.tcl $(FLOW_DIR)/11_eco.odb,$(FINAL_DIR)/bucket_engine.odb $(FINAL_DIR)/bucket_engine.def $(FINAL_DIR)/bucket_engine.v $(FINAL_DIR)/bucket_engine.png,$(PNR_RUN) flow/finish.tcl && STAGE=final/bucket_engine $(PICTURE_RUN) flow/picture.tcl)
 
 $(FLOW_DIR)/gds.stamp: $(FLOW_DIR)/12_final.stamp FORCE
 	$(call stage,gds,flow/gds_merge.py $(FINAL_DIR)/bucket_engine.def,$(FINAL_DIR)/bucket_engine.gds,$(GDS_RUN) -rd def_file=$(FINAL_DIR)/bucket_engine.def -rd gds_file=$(FINAL_DIR)/bucket_engine.gds)
