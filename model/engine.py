@@ -256,11 +256,21 @@ class Engine:
             y3 = sub(mont_mul(slope, sub(item["x1"], x3)), item["y1"])
             self.buckets[item["bucket"]] = (x3, y3)
 
+        # Compute bank reads of the schedule: two for a store, two to evaluate
+        # a pair and two more to send an exception; for each addition, one in
+        # the forward pass, three in the backward pass but for the first entry
+        # of each chain, and five for lambda, x3 and y3. Additions alternate
+        # between the two multipliers, so two chains run once there are two.
+        additions = len(work)
+        bank_reads = (2 * stores + 4 * exceptions + 8 * additions
+                      + 3 * (additions - min(additions, 2)))
+
         self._count("batches")
         self.batches.append({
             "pairs":         batch.pairs,
             "stores":        stores,
             "exceptions":    exceptions,
+            "bank_reads":    bank_reads,
             "entries":       len(batch.entries),
             "deferred":      len(batch.entries) - batch.pairs,
             "limit":         batch.limit,
