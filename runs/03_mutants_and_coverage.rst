@@ -29,7 +29,8 @@ Branches covered    --           99.61%
 
 The six survivors that remain are listed in the following table with the
 reason that no run of the top-level testbench shows them. They are open
-weaknesses of the testbench, not waived.
+weaknesses of the testbench, not waived. Run 06 gives each of them a test
+that fails on it, and lists the five that still survive the sign-off draw.
 
 =========================================== ================================================
 Mutant                                      Why no port shows it
