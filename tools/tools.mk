@@ -15,3 +15,6 @@ PNR_THREADS ?= 8
 
 # Equivalence
 EQUIV_RUN    = eqcheck
+
+# Random start state of one module: $(call SIM_RANDOM_START,SEED,MODULE)
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
