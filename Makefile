@@ -156,7 +156,9 @@ RESET_CHECK  = check() { if [ $$1 -eq 0 ] && [ "$$(tail -n 1 $$2)" = "RESET PASS
 # The random start needs the simulator's own option, which tools/tools.mk
 # gives as SIM_RANDOM_START (seed, module); without it those runs fail.
 # The phased runs move the ring edges over four phases of clk, and the late
-# runs let a synchronizer flop resolve one edge late at random.
+# runs let a synchronizer flop resolve one edge late at random. The bench
+# reads each late decision from the flop model and expects the reset one
+# cycle later.
 test-resets:
 	@mkdir -p $(RESET_DIR)
 	@failed=0; $(RESET_CHECK); \
@@ -183,7 +185,8 @@ test-resets:
 	exit $$failed
 
 # A compute reset of 8 clk cycles, under 5 ring_clk cycles, must let a
-# command that crosses during the reset through.
+# command that crosses during the reset through. The reset windows of a late
+# run, moved one cycle either way, must fail on the ports and the ring.
 test-resets-bad:
 	@mkdir -p $(RESET_DIR)
 	@if $(RESET_SIM) +case=command_crossing +compute_reset_ns=8 > $(RESET_DIR)/bad.log 2>&1; then \
@@ -194,3 +197,19 @@ test-resets-bad:
 	@grep -q "^RESET FAIL command_crossing" $(RESET_DIR)/bad.log \
 		|| { echo "test-resets-bad: no verdict line"; exit 1; }
 	@echo "test-resets-bad: the short reset failed as expected"
+	@for shift in -1 1; do \
+		log=$(RESET_DIR)/bad_shift_$$shift.log; \
+		if $(RESET_SIM) +case=first_access +sync_seed=2 +window_shift=$$shift > $$log 2>&1; then \
+			echo "test-resets-bad: windows shifted by $$shift cycles passed"; exit 1; \
+		fi; \
+		if [ $$shift -lt 0 ]; then \
+			grep -q "^MISMATCH .*: pt_ready 1 while the compute reset is active" $$log \
+				&& grep -q "^MISMATCH .*: ring word [0-9a-f]* lost outside the ring reset" $$log; \
+		else \
+			grep -q "^MISMATCH .*: first point beat taken [0-9]* edges after rst_n rose, expected at edge" $$log \
+				&& grep -q "^MISMATCH .*: ring word [0-9a-f]* out while the ring reset is in effect" $$log; \
+		fi || { echo "test-resets-bad: windows shifted by $$shift cycles failed for another reason"; \
+			grep -m 5 MISMATCH $$log; exit 1; }; \
+		grep -q "^RESET FAIL first_access" $$log || { echo "test-resets-bad: no verdict line"; exit 1; }; \
+		echo "test-resets-bad: the windows shifted by $$shift cycles failed as expected"; \
+	done
