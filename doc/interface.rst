@@ -91,7 +91,8 @@ trace.
 
 pt_ready is 0 in the following cases, and 1 otherwise.
 
-* The compute reset is active, as seen through its synchronizer (section 8).
+* The compute reset is active, as seen through its synchronizer, or it ended
+  in the previous clk cycle (section 8.1).
 * The record is in its last beat, the open batch needs one more entry to
   close (its pairs at the limit less one, or 63 entries), and the other bank
   is still computing or copying its deferred entries. The last beat is taken
@@ -347,32 +348,37 @@ writes are refused as busy. Counters wrap at 2^32.
 ========
 
 Each reset is asserted and released synchronously to its own clock, through a
-two-flop synchronizer, so that no output changes between clock edges. In test
-mode the synchronizers are bypassed.
+two-flop synchronizer, so that no output changes between clock edges. A pin
+edge that meets the first flop within its setup and hold window can resolve
+one clock edge later, which adds one cycle to the delays below. During that
+cycle the logic behind the ports is not yet in reset after a fall, or still in
+reset after a rise. In test mode the synchronizers are bypassed.
 
 8.1 Compute reset
 -----------------
 
 rst_n must stay low for at least 8 clk cycles and at least 5 ring_clk cycles,
 with both clocks running. While the reset is active, pt_ready and bk_valid are
-0. The reset takes effect two clk cycles after rst_n falls and ends two to
-three clk cycles after it rises. It empties every bucket and both banks, sets
-LIMIT to 64, clears the counters, cancels a flush, drops the bucket beats not
-yet taken and a point record in progress, and cancels a ring command still
-crossing (its response already said done). The first beat after the reset is
-beat 0 of a new record. The ring node sees the reset through a synchronizer
-in ring_clk, so from at most three ring cycles after the reset takes effect
-until it is seen to end, it refuses the compute registers (status 1) and
-STATUS bit 0 reads 1. A command answered done in the ring cycles before the
-reset is seen can still be cancelled by it. The ring keeps running, and the
-counter holding register is cleared.
+0. The reset takes effect two or three clk cycles after rst_n falls and ends
+two or three clk cycles after it rises. It empties every bucket and both
+banks, sets LIMIT to 64, clears the counters, cancels a flush, drops the
+bucket beats not yet taken and a point record in progress, and cancels a ring
+command still crossing (its response already said done). The first beat after
+the reset is beat 0 of a new record. pt_ready rises one clk cycle after the
+reset ends, so a waiting beat is taken at the fourth or fifth rising edge of
+clk after rst_n rises. The ring node sees the reset through a synchronizer in
+ring_clk, so from at most three ring cycles after the reset takes effect until
+it is seen to end, it refuses the compute registers (status 1) and STATUS bit
+0 reads 1. A command answered done in the ring cycles before the reset is seen
+can still be cancelled by it. The ring keeps running, and the counter holding
+register is cleared.
 
 8.2 Ring reset
 --------------
 
 ring_rst_n must stay low for at least 4 ring_clk cycles with ring_clk
-running. The reset takes effect two ring_clk cycles after ring_rst_n falls
-(so the words of those cycles still pass) and ends two to three ring_clk
+running. The reset takes effect two or three ring_clk cycles after ring_rst_n
+falls (so the words of those cycles still pass) and ends two or three ring_clk
 cycles after it rises. While it is in effect, ring_out_valid is 0 and words
 that arrive are lost. The compute logic is not affected. A command whose response had already
 left is carried out once. The counter holding register is cleared.
