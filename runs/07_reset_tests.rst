@@ -17,7 +17,8 @@ and 5 ring_clk cycles for rst_n (50 ns at 100 MHz) and 4 ring_clk cycles for
 ring_rst_n (40 ns). This run checks the resets at those lengths, and repeats
 the scan, four-state, model and workload runs. Unless a line says otherwise,
 every run was made in the simulator on commit b92fd36, whose RTL is that of
-the RTL freeze.
+the RTL freeze. Section 4 gives the later change of the reset windows, whose
+runs were made on commit 64b5e27 with the same RTL.
 
 2 Items that existed
 ====================
@@ -57,21 +58,24 @@ snapshot crossing.
 =================
 
 The reset testbench in tb/reset is a bench of its own, with the top bench's
-register codes and limits by include. It holds each reset low for exactly
-its minimum length and judges every port cycle by cycle against the
-windows of section 8. A compute reset must block both ports from the third
-clk edge after rst_n falls to the second after it rises, and pt_ready must
-take a waiting beat by the fourth. A ring word must pass in the two ring
-cycles after ring_rst_n falls, be lost from the third until two cycles after
-the rise, and pass from the fourth. A compute register request is refused
-from three ring cycles after the reset takes effect until one ring cycle
-after it ends, and answered from three ring cycles and 3 ns after the rise.
-Traffic uses stores, exceptions and drops, whose records follow from the
-interface rules alone. Batches of real pairs run only where a reset
-discards them or where their records are checked by tag.
+register codes and limits by include. It holds each reset low for exactly its
+minimum length and judges every port cycle by cycle against the windows of
+section 8. Each reset edge reaches the logic after a synchronizer delay of two
+cycles, or three when the first flop resolved the pin change late, and the
+bench reads that decision from the flop model at the falling edge after it. A
+compute reset must block both ports from the edge after its delay from the
+fall until its delay from the rise, and pt_ready must take a waiting beat at
+the edge two after that. A ring word must pass until the delay from the fall
+has passed, be lost from then until the delay from the rise, and pass after
+it. A compute register request is refused from three ring cycles after the
+reset takes effect until one ring cycle after it ends, and answered from three
+ring cycles and 3 ns after the rise. Traffic uses stores, exceptions and
+drops, whose records follow from the interface rules alone. Batches of real
+pairs run only where a reset discards them or where their records are checked
+by tag.
 
 The cases are listed in the following table, with their make target
-(make test-resets, with make test-resets-bad for the failing case).
+(make test-resets, with make test-resets-bad for the failing cases).
 
 =================== ===========================================================================
 Case                Contents
@@ -92,11 +96,13 @@ snapshot_crossing   each reset alone and both together at each of 60 clk cycles 
                     renewal, with reads around them; also at a ring period of 10.25 ns
 late runs           first_access, command_crossing and snapshot_crossing with synchronizer
                     flops that resolve one edge late at random (+sync_seed 1 and 2)
+shifted windows     first_access late with seed 2 and every reset window moved one cycle
+                    early and one cycle late (+window_shift), which must fail
 random_start        both together, compute first and ring first, each from two random start
                     states of the block
 =================== ===========================================================================
 
-The results are given in the following table.
+The results on commit 64b5e27 are given in the following table.
 
 ============================= ======== =================================================================
 Runs                          Result   Figures
@@ -106,11 +112,15 @@ first_access                  pass     first beat at edge 4 after rst_n rises; f
 mid_compute, mid_ring, both   pass     20 compute, 4 ring and 4 paired resets, every record exact
 command_crossing (2 phases)   pass     the handshake met in 8 of its 8 states
 snapshot_crossing (2 phases)  pass     the renewal met in 6 of its 6 states
+late runs (6)                 pass     first beat at edge 5 after each late rise; 5 to 305 late
+                                       reset edges a run (section 4)
 random_start (6)              pass     registers at reset values, then exact records
-late runs (6)                 fail     see section 4
 test-resets-bad               pass     the short reset fails with "LIMIT reads 9 after a compute
-                                       reset 9 cycles into its crossing"
+                                       reset 9 cycles into its crossing"; both shifted windows fail
 ============================= ======== =================================================================
+
+The top bench (make test-bench) passes all 11 of its runs with the same RTL
+and top bench, run on the parent commit 193ba53.
 
 A sweep of the compute reset below its minimum shows what the design needs
 at the 10 ns phase. A command that crosses during the reset comes through
@@ -130,30 +140,66 @@ ring_rst_n      40 ns           30 ns (3 ring_clk cycles)
 
 The bench also builds and passes in Verilator, random start included
 (+verilator+rand+reset+2 with two seeds), and its failing case fails there
-too.
+too. The bench of commit 64b5e27 builds there as well, its late runs of
+first_access, command_crossing and snapshot_crossing pass, and both shifted
+windows fail.
 
-4 Misses
-========
+4 Late synchronizer resolution
+==============================
 
 With a synchronizer flop that keeps its old value for one more edge when
-its input changed between edges, every late run fails on the reset windows
-alone. No record, counter, LIMIT or crossing check fails. The following lines
-come from first_access with seed 2.
+its input changed between edges, every late run failed on the reset windows
+alone. No record, counter, LIMIT or crossing check failed. The following lines
+come from first_access with seed 2 on commit b92fd36.
 
 ::
 
    MISMATCH first_access at 1002000 ps: pt_ready 1 while the compute reset is active
-   MISMATCH first_access at 1024000 ps: first point beat taken 5 edges after rst_n rose, expected by the fourth
-   MISMATCH first_access at ...: ring word ... out while the ring reset is in effect
+   MISMATCH first_access at 1054000 ps: first point beat taken 5 edges after rst_n rose, expected by the fourth
+   MISMATCH first_access at ...: ring word 80030002 out while the ring reset is in effect
 
-An asynchronous fall that resolves late takes effect three cycles after it,
-where section 8 states two for both resets, so pt_ready, bk_valid and the
-ring word of that cycle still move. After a late rise, the reset ends three
-cycles after rst_n rises, and pt_ready is a register that rises one cycle
-later, so the first beat is taken at the fifth edge. Section 3.3 then has
-pt_ready low for no listed reason in the first cycle after the reset ends.
-The windows of the bench follow the specification, so the runs stay in as
-failing until the specification or the design settles the extra cycle.
+A fall that resolves late takes effect three cycles after the pin, where the
+interface specification stated two for both resets, so pt_ready, bk_valid
+and the ring word of that cycle still moved. After a late rise the reset
+ends three cycles after rst_n rises, and pt_ready is a register that rises
+one cycle later, so the first beat was taken at the fifth edge. The design is
+not at fault. Both synchronizers pass each edge of the pin through two plain
+flops, and a pin change inside the first flop's setup and hold window can
+resolve on either side of an edge in silicon. The synchronized reset gates
+pt_ready, bk_valid and the ring outputs and resets the logic behind them in
+the same cycle, so no port takes a transfer while that logic is in reset.
+
+The interface specification (Resets) now states two or three cycles for
+each edge of both resets, with the reason, and the first point beat at the
+fourth or fifth edge after rst_n rises. Its point input section (When
+pt_ready is low) lists the cycle after the compute reset ends. The bench
+reads the first flop's decision for each pin edge and expects that edge's
+exact cycle, which is stronger than the range. The ring window at the rise,
+which allowed either outcome in its third cycle, is now exact as well. The
+failing cases move every window one cycle early and one cycle late in a
+late run, and fail as follows.
+
+::
+
+   MISMATCH first_access at 992000 ps: pt_ready 1 while the compute reset is active
+   MISMATCH first_access at 1044000 ps: first point beat taken 5 edges after rst_n rose, expected at edge 4
+   MISMATCH first_access at 1064000 ps: first point beat taken 5 edges after rst_n rose, expected at edge 6
+   MISMATCH first_access at 2879000 ps: ring word 80030002 out while the ring reset is in effect
+
+The late runs before and after the change are compared in the following
+table. Each run now also gives its count of late reset edges and of resets
+shortened by a cycle (a late fall with an early rise).
+
+============================ ====================== ======================================
+Run                          Commit b92fd36         Commit 64b5e27
+============================ ====================== ======================================
+first_access_late_1          fail, 3 errors         pass, 5 late edges, 1 shortened
+first_access_late_2          fail, 5 errors         pass, 6 late edges, 0 shortened
+command_crossing_late_1      fail, 97 errors        pass, 279 late edges, 72 shortened
+command_crossing_late_2      fail, 91 errors        pass, 305 late edges, 54 shortened
+snapshot_crossing_late_1     fail, 113 errors       pass, 228 late edges, 62 shortened
+snapshot_crossing_late_2     fail, 118 errors       pass, 257 late edges, 51 shortened
+============================ ====================== ======================================
 
 5 Weaknesses
 ============
@@ -168,9 +214,21 @@ The following points were found and are not covered.
   for good. Section 8.3 asks only for overlapping resets at power-up, and
   every two-state random start recovers, so the random_start runs use the
   two-state start.
-* The random start runs need the simulator's random start option through
-  SIM_RANDOM_START in tools/tools.mk. Until it is set they fail in make
-  test-resets, and the results above were taken with the option given to
-  make.
+* A compute reset that took effect one cycle early would not be seen at
+  the ports, since the bench requires pt_ready and bk_valid to be 0 only
+  inside the window. The ring windows and the first beat do catch a shift
+  in either direction.
+* The ring node's view of the compute reset is still checked as the range
+  of section 8.1 (at most three ring cycles), not against the decision of
+  its own synchronizer.
+* The design specification derives the minimum lengths from two
+  synchronizer cycles. A late fall with an early rise shortens a reset by
+  one cycle, and the late runs met 240 such resets at the minimum lengths
+  without a fault, but the derivation does not count that cycle.
+* The integration notes (Resets) still state that each reset takes effect
+  two cycles after its pin falls.
+* In Verilator the flop model never resolved late (no late reset edge in
+  any run, first beat at edge 4), so the late runs there are plain runs. The
+  late windows are checked in the simulator alone.
 * The clk phase of the ring edges is varied over four values only, and no
   crossing is timed with delays.
