@@ -188,7 +188,9 @@ At power-up the resets are applied in the following order.
    ring, all registers hold their reset values.
 
 The minimum lengths are given in the following table. Each reset takes effect
-two cycles of its clock after its pin falls.
+two or three cycles of its clock after its pin falls, and ends two or three
+cycles after it rises, because its synchronizer can resolve a pin edge one
+clock edge late.
 
 ============ =============================== ====================
 Reset        Minimum low time                At 1.0 GHz / 100 MHz
@@ -376,7 +378,8 @@ The following limits apply to the figures and views above.
   at the smallest allowed digit width).
 * Global routing ends with three gcell edges over the layer reserve, which
   detailed routing clears with no violation.
-* Six mutants survive the top-level testbench, each for a written reason.
+* Five mutants survive the sign-off draw of mutants, each for a written reason,
+  and each fails a check outside that draw (run 06).
 * About 2,850 hold buffers were added at the clock tree and are not broken
   down by path.
 

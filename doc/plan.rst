@@ -216,7 +216,11 @@ outputs, which the synchronized reset gates directly, change only at clock
 edges and never reach a running neighbour inside its setup window.
 
 The minimum reset lengths follow from what each reset must clear, as the
-following table shows.
+following table shows. A synchronizer can resolve either pin edge one cycle
+late, so the synchronized reset can last one cycle less than the pin is held
+low, when the fall resolves late and the rise does not. Each minimum keeps at
+least that cycle in hand, which the late-resolution runs of the reset
+testbench exercise at the minimum lengths (run 07).
 
 ============ ====================== =================================================
 Reset        Minimum length         Derivation
