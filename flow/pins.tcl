@@ -77,6 +77,22 @@ set_io_pin_constraint -pin_names [ports_of $south_ports] -region bottom:*
 # The pins go in after the grid, so that they keep clear of its straps.
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_end
 
+# Engines stack north to south, so each south port goes straight under the
+# north port that it feeds in the engine below.
+set aligned 0
+foreach port [ports_of $south_ports] {
+    set partner [string map {ring_out_ ring_in_ scan_out scan_in} $port]
+    set north_pin [lindex [[$block findBTerm $partner] getBPins] 0]
+    if {$north_pin eq "NULL" || $north_pin eq ""} {
+        error "Pins: $port has no north partner $partner"
+    }
+    set box [$north_pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    place_pin -pin_name $port -layer $pin_layer_end -location [list $x 0] -force_to_die_boundary
+    incr aligned
+}
+puts "Pins: $aligned south ports under their north partners"
+
 # Every port must have found its edge.
 foreach port [$block getBTerms] {
     if {[$port getSigType] in {POWER GROUND}} continue
