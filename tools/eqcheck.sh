@@ -2,17 +2,26 @@
 # =============================================================================
 # eqcheck.sh : scan-inserted layout netlist proved against the RTL
 # =============================================================================
-# eqcheck.sh FLOW_DIR STAGE, from the root of the checkout
+# eqcheck.sh FLOW_DIR STAGE [NETLIST WORK_DIR], from the root of the checkout
 set -euo pipefail
 
 flow_dir=$1
 stage=$2
+netlist=${3:-$flow_dir/$stage.v}
 top=bucket_engine
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
+threads=${EQ_THREADS:-8}
+
+test -s "$netlist" || { echo "eqcheck.sh: no netlist $netlist"; exit 1; }
 
 # eqcheck refuses a path through a link and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
-work=$(readlink -f "$flow_dir")/eqcheck_$stage
+if [ $# -ge 4 ]; then
+    mkdir -p "$4"
+    work=$(readlink -f "$4")/eqcheck_$stage
+else
+    work=$(readlink -f "$flow_dir")/eqcheck_$stage
+fi
 rm -rf "$work"
 mkdir -p "$work/in"
 
@@ -39,7 +48,7 @@ done
 gatesyn ref --top $top "${lib_words[@]}" --remove-port scan_out -I rtl \
     -o "$work/in/reference.v" --findings "$work/in/reference.found" rtl/*.v
 
-python3 tools/drop_ports.py "$flow_dir/$stage.v" "$work/in/netlist.v" $top scan_out
+python3 tools/drop_ports.py "$netlist" "$work/in/netlist.v" $top scan_out
 cp -r "$flow_dir/synth/stages" "$work/in/stages"
 
 # -----------------------------------------------------------------------------
@@ -64,7 +73,7 @@ constants: {scan_en: 0}
 reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 16
 hints: ['in/stages']
-threads: 8
+threads: $threads
 budget_wall_s: 3600
 EOF
 
