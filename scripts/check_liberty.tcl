@@ -240,7 +240,46 @@ foreach lib [dict get $corner_libs [dict get {SS slow FF fast} $corner]] {
     read_liberty $lib
 }
 read_db $database
-read_spef $spef_file
+
+# A SPEF of another layout leaves nets without parasitics and only warns.
+if {[catch {tee -variable messages -quiet [list read_spef $spef_file]} error]} {
+    fail "$spef_file could not be read: $error"
+    exit 1
+}
+set spef_messages [regexp -all -inline -line {^\[(?:WARNING|ERROR).*$} $messages]
+if {[llength $spef_messages]} {
+    fail "reading $spef_file gave [llength $spef_messages] warnings or errors, first: [lindex $spef_messages 0]"
+}
+# Outputs left open (the carry and sum outputs that adders do not use) have
+# no wires, so no parasitics, and are the only drivers allowed without them.
+tee -variable messages -quiet {report_parasitic_annotation -report_unannotated}
+set block [ord::get_db_block]
+set bare_drivers 0
+set open_outputs 0
+foreach line [split $messages \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} continue
+    if {[llength $line] != 1} {
+        fail "unread line of the annotation report: '$line'"
+        continue
+    }
+    set iterm [$block findITerm $line]
+    if {$iterm eq "NULL"} {
+        fail "the annotation report names $line, which the layout lacks"
+        continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        incr open_outputs
+    } else {
+        incr bare_drivers
+    }
+}
+if {$bare_drivers} {
+    fail "$spef_file leaves $bare_drivers connected drivers without parasitics"
+} else {
+    puts "Parasitics of $spef_file: every connected driver annotated, $open_outputs open outputs"
+}
 
 # Same constraints as the views were written from, without port drivers
 set ::clock_tree_built 1
@@ -290,6 +329,7 @@ proc ps {seconds} {
 # clock delay and the library margin, as the model defines them.
 # Output: clock-to-output, the arrival at the port from the clock edge.
 set figures {}
+set unclocked_ends {}
 
 proc figure {port figure rf clock model flat estimate note} {
     global figures tolerance
@@ -327,14 +367,30 @@ proc model_arc {port kinds clock {early ""}} {
 }
 
 proc check_input {port} {
-    global templates
+    global templates unclocked_ends
     set seen {}
     foreach role {setup hold} delay {max min} {
         foreach rf {rise fall} {
+
+            # Worst constraint for each capture clock over the worst paths
+            set worst [dict create]
             foreach path_end [find_timing_paths -${rf}_from [get_ports $port] -path_delay $delay \
-                                  -group_path_count 1 -endpoint_path_count 1] {
+                                  -group_path_count 20 -endpoint_path_count 1] {
                 if {[$path_end check_role] ne $role} continue
-                set clock [get_name [$path_end target_clk]]
+                set end_pin [get_full_name [$path_end pin]]
+
+                # A path delay may end at a gate input that case analysis
+                # blocks. It has no capture clock and no arc in the model.
+                set target_clock [$path_end target_clk]
+                if {$target_clock eq "NULL" || $target_clock eq ""} {
+                    if {[$path_end is_path_delay]} {
+                        lappend unclocked_ends "$port to $end_pin"
+                    } else {
+                        fail "$port $role $rf: the check at $end_pin has no capture clock"
+                    }
+                    continue
+                }
+                set clock [get_name $target_clock]
                 set start [ps [[lindex [$path_end points] 0] arrival]]
                 set data  [expr {[ps [$path_end data_arrival_time]] - $start}]
                 set margin [ps [$path_end margin]]
@@ -348,14 +404,20 @@ proc check_input {port} {
                 if {[$path_end is_path_delay]} {
                     set target_path [$path_end target_clk_path]
                     if {$target_path eq "NULL" || $target_path eq ""} {
-                        fail "$port $role $rf: path delay to [get_full_name [$path_end pin]] has no capture clock path"
+                        fail "$port $role $rf: path delay to $end_pin has no capture clock path"
                         continue
                     }
                     set capture [expr {[ps [$target_path arrival]] - [ps [[$path_end target_clk_edge] time]]}]
                     set note [format "set_max_delay ignores %.2f ps of clock latency here" $capture]
                 }
                 set flat [expr {$role eq "setup" ? $data + $margin - $capture : $capture + $margin - $data}]
+                if {![dict exists $worst $clock] || $flat > [lindex [dict get $worst $clock] 0]} {
+                    dict set worst $clock [list $flat [on_sram $path_end] $note]
+                }
+            }
 
+            dict for {clock found} $worst {
+                lassign $found flat estimate note
                 set arc [model_arc $port ${role}_rising $clock]
                 dict set seen $role,$clock 1
                 if {$arc eq ""} {
@@ -371,7 +433,7 @@ proc check_input {port} {
                     fail "$port $role $rf: $model"
                     continue
                 }
-                figure $port $role $rf $clock $model $flat [on_sram $path_end] $note
+                figure $port $role $rf $clock $model $flat $estimate $note
             }
         }
     }
@@ -604,6 +666,10 @@ foreach name $design_ports {
 if {[llength $untimed]} {
     puts ""
     puts "No arc in the model and no timed path in flat timing: [join $untimed]"
+}
+if {[llength $unclocked_ends]} {
+    puts ""
+    puts "Path delay ends without a capture clock, not compared: [join [lsort -unique $unclocked_ends] {, }]"
 }
 puts ""
 puts "Not compared: minimum_period and min_pulse_width of the clock pins."
