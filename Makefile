@@ -116,7 +116,7 @@ signoff:
 	$(MAKE) final gds
 	@failed=""; \
 	signoff run signoff/bucket_engine.toml --out $(BUILD)/signoff/bucket_engine || failed="$$failed sign-off"; \
-	for target in handoff measure scan-sim xcheck checks-bad; do \
+	for target in handoff handoff-check measure path-classes scan-sim xcheck checks-bad handoff-check-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -135,6 +135,15 @@ checks-ci: flow-ci
 picture:
 	STAGE=final/bucket_engine RESOLUTION=0.5 OUTPUT=doc/images/bucket_engine.png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Nets through the global-route edges over capacity, on the final layout
+.PHONY: congestion-picture
+
+congestion-picture:
+	OUTPUT=doc/images/congestion.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init \
+		scripts/congestion_picture.tcl > $(BUILD)/congestion_picture.log 2>&1 \
+		|| { tail -5 $(BUILD)/congestion_picture.log; exit 1; }
+	@grep -E "^(Edge|Nets)" $(BUILD)/congestion_picture.log
 
 # =============================================================================
 # Reset testbench

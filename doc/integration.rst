@@ -355,6 +355,23 @@ mean arrival given under Clocks appears in them. No timing view is written in
 mode shift. The func views carry setup, hold and clock-to-output arcs on
 scan_in and scan_out as well.
 
+The views are checked against the final layout by make handoff-check, as
+run 08 describes. The following points matter when they are used at the
+top level.
+
+* The reset inputs are bounded by set_max_delay -ignore_clock_latency in
+  the written SDC. A Liberty setup arc cannot leave out the latency, so the
+  arcs of rst_n and ring_rst_n include the synchronizer's clock insertion
+  (216 ps and 93 ps at SS). The top keeps the bound of the written SDC for
+  these two pins.
+* The clock-to-output and clock-tree arcs carry no OCV derate, while the
+  setup and hold constraints carry the block's 5% derates. A top with other
+  derates sees different figures.
+* The obstructions cover M8 and M9 over the whole outline, so the top's
+  mesh joins the block only on the M9 supply pins.
+* The netlist holds the filler and tap cells, which have no timing view. A
+  timer reading it warns once for each such cell type.
+
 8 Known limits
 ==============
 

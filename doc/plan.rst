@@ -352,3 +352,45 @@ tests/cases/murphi_counterexamples.rst for the testbench.
 Static IR drop must stay within 3% of the supply on each rail at the
 workload's power, with 3 mW assumed for each SRAM. SLVT cells are at most
 25% of the cells, to keep 64 copies inside the chip's leakage budget.
+
+13 Test plan
+============
+
+The tests and their make targets are listed in the following table. The
+sign-off command runs the top-level testbench on the RTL and on the
+netlists, and draws its mutants from it.
+
+========================================= ======================== ===========================================================
+Test                                      Target                   Covers
+========================================= ======================== ===========================================================
+Top-level runs workload, batches,         make test-bench          records, batches, exceptions, flush, ring commands,
+exceptions, flush, ring, backpressure,                             back-pressure, limits and dropped points against the
+limits, drops                                                      reference model; batch_cycles and the activity for power
+                                                                   (workload)
+Counterexample replays                    make test-bench          runs batches, flush and limits replay the five Murphi
+                                                                   counterexamples
+Bank read count                           make test-bench          each batch's compute bank reads against the model: 2 for
+                                                                   a store, 4 for an exception, 8 for an addition and 3 more
+                                                                   for each addition after the first of its chain
+Top-level runs reset_compute,             make test-bench          each reset alone and both in mid-traffic, the compute reset
+reset_ring, reset_both                                             in each clk cycle of a LIMIT crossing, the ring reset in
+                                                                   each ring cycle of a crossing
+Reset testbench first_access              make test-resets         a record and a ring access in the first cycle after each
+                                                                   reset ends, each reset at its minimum length
+Reset testbench mid_compute, mid_ring     make test-resets         each reset alone at its minimum in a record, a batch and a
+                                                                   flush under back-pressure
+Reset testbench both                      make test-resets         both resets together, released together and overlapping
+Reset testbench command_crossing,         make test-resets         each reset and both in each cycle of the ring command and
+snapshot_crossing                                                  snapshot crossings, at two ring phases
+Reset testbench late runs                 make test-resets         the same with synchronizers that resolve one edge late
+Reset testbench random_start              make test-resets         the resets at their minimum, alone and together, from a
+                                                                   random start state
+Reset failing cases                       make test-resets-bad     a compute reset under 5 ring_clk cycles, and reset windows
+                                                                   shifted by one cycle either way, must fail
+Unit benches                              make test-units          multiplier, adder-subtractor, inverter, ring node (with
+                                                                   synchronizers that resolve late and 400 FLUSH writes)
+Scan shift through every chain            make scan-sim            eight chains of the final netlist, and a cut chain that
+                                                                   must fail
+Four-state outputs after reset            make xcheck              no unknown control output after reset, RTL and netlist
+Protocol models                           make model               both Murphi models
+========================================= ======================== ===========================================================

@@ -7,9 +7,9 @@
 Run 10: worst path of each timing class
 =============================================
 
-The routed layout of commit 6b91f85 (the final layout of run 05) was timed
-by ``make path-classes`` at commit 569fac1. No stage of the flow was run
-again. Each of the four sessions (func and shift, SS and FF) loads the
+The routed layout was timed by ``make path-classes``, first on the layout
+of commit 6b91f85 (the final layout of run 05) and then on the final layout
+of commit 590d350. Each of the four sessions (func and shift, SS and FF) loads the
 libraries of one corner and the SDC of one mode, with its 5% derates (10% on
 the SRAM) and 30 ps setup and 10 ps hold uncertainty, and times wires
 extracted with the kit's rules. The four reports are joined into one table
@@ -48,33 +48,35 @@ registers through the enables of their gates, and that class ends there.
 2 Results
 =========
 
-The worst slack of each class in mode func is given in the following table,
-in ps.
+The final layout of commit 590d350 (run 09 and run 12 changed the clock
+tree, the scan order, the hold repair, the pins and a density band) was
+timed again by the same target. The worst slack of each class in mode func
+is given in the following table, in ps.
 
 ================= ======== ======== ======== ========
 Class             Setup SS Setup FF Hold FF  Hold SS
 ================= ======== ======== ======== ========
-whole_block           26.8    236.7     12.1     31.7
-stall_gates          303.2    598.8    100.7    201.3
-stall_staging        332.7    612.8    100.8    201.3
-broadcast_mul0       118.4    537.7     51.2    122.3
-broadcast_mul1       129.4    542.4     51.5    127.9
-quotient_mul0        166.9    565.4     58.5    149.5
-quotient_mul1        143.3    553.2     79.6    178.7
-sram_west            592.5    656.2    161.4    148.0
-sram_east            664.5    682.2    149.6    124.0
-inverter_decision    152.4    546.2     46.7    117.5
-pt_in                 26.8    236.7     28.3     72.8
-pt_out               155.3    297.7     51.8    114.0
-bk_in                 28.9    264.6     37.2     88.5
-bk_out               183.8    354.2     48.2    120.1
-ring_in             5062.9   5515.5     32.9     88.4
-ring_out            5532.3   5752.4    110.6    199.5
-scan_in              238.3    355.1     16.9     53.8
-scan_out             183.7    327.2     42.8     83.5
-sync_first           174.9    310.5        -        -
-command_payload      777.2    896.4        -        -
-snapshot_payload     342.8    667.1        -        -
+whole_block           30.7    251.6      6.0     21.3
+stall_gates          262.6    560.5     98.5    200.3
+stall_staging        264.5    560.9    110.1    217.8
+broadcast_mul0       140.1    551.2     45.9    119.8
+broadcast_mul1       145.1    550.0     55.6    148.1
+quotient_mul0        125.7    549.2     71.5    178.5
+quotient_mul1        151.8    551.5     73.7    186.2
+sram_west            554.5    638.8    163.7    150.2
+sram_east            645.7    665.1    145.7    113.6
+inverter_decision    133.6    517.0     53.3    128.2
+pt_in                 65.3    251.6     10.4     33.6
+pt_out               163.3    306.5     57.1    164.8
+bk_in                135.0    291.7     19.6     40.0
+bk_out               147.3    326.6     38.1    109.3
+ring_in             4935.1   5456.8     41.2     93.6
+ring_out            5568.1   5764.3    125.7    249.8
+scan_in              204.6    342.1     23.9     79.0
+scan_out             167.3    322.4     53.9    111.6
+sync_first           178.5    311.5        -        -
+command_payload      802.5    906.1        -        -
+snapshot_payload     309.4    653.2        -        -
 ================= ======== ======== ======== ========
 
 The worst slack of each class in mode shift is given in the following table,
@@ -83,97 +85,97 @@ in ps.
 ================= ======== ======== ======== ========
 Class             Setup SS Setup FF Hold FF  Hold SS
 ================= ======== ======== ======== ========
-whole_block         1445.7   1687.4     12.1     31.7
-stall_gates         9303.2   9598.8    100.7    201.3
-stall_staging       9332.7   9612.8    100.8    201.3
-broadcast_mul0      9118.4   9537.7     51.2    122.3
-broadcast_mul1      9129.4   9542.4     51.5    127.9
-quotient_mul0       9166.9   9565.4     58.5    149.5
-quotient_mul1       9143.3   9553.2     79.6    178.7
-sram_west           9592.5   9656.2    161.4    148.0
-sram_east           9664.5   9682.2    149.6    124.0
-inverter_decision   9152.4   9546.2     46.7    117.5
-pt_in               5526.8   5736.7     28.3     72.8
-pt_out              1445.7   1687.4     51.8    114.0
-bk_in               5478.9   5714.6     37.2     88.5
-bk_out              1506.3   1719.3     48.2    120.1
-ring_in             5062.9   5515.5     32.9     88.4
-ring_out            5532.3   5752.4    110.6    199.5
-scan_in             5738.3   5855.1     16.9     53.8
-scan_out            5628.3   5785.0     42.8     83.5
-sync_first          5497.4   5718.4        -        -
-command_payload     9777.2   9896.4        -        -
-snapshot_payload    9342.8   9667.1        -        -
+whole_block         1400.5   1669.1      6.0     21.3
+stall_gates         9262.6   9560.5     98.5    200.3
+stall_staging       9264.5   9560.9    110.1    217.8
+broadcast_mul0      9140.1   9551.2     45.9    119.8
+broadcast_mul1      9145.1   9550.0     55.6    148.1
+quotient_mul0       9125.7   9549.2     71.5    178.5
+quotient_mul1       9151.8   9551.5     73.7    186.2
+sram_west           9554.5   9638.8    163.7    150.2
+sram_east           9645.7   9665.1    145.7    113.6
+inverter_decision   9133.6   9517.0     53.3    128.2
+pt_in               5565.3   5751.6     10.4     33.6
+pt_out              1451.8   1698.9     57.1    164.8
+bk_in               5585.0   5741.7     19.6     40.0
+bk_out              1400.5   1669.1     38.1    109.3
+ring_in             4935.1   5456.8     41.2     93.6
+ring_out            5568.1   5764.3    125.7    249.8
+scan_in             5704.6   5842.1     23.9     79.0
+scan_out            5666.9   5804.0     53.9    111.6
+sync_first          5534.0   5741.8        -        -
+command_payload     9802.5   9906.1        -        -
+snapshot_payload    9309.4   9653.2        -        -
 ================= ======== ======== ======== ========
 
 A dash marks a class that has no hold check in that mode. The crossings and
 the reset inputs carry set_false_path -hold, so the synchronizer first
 stages and both payloads have setup bounds only. Every other class has a
 path in both modes. In shift the internal classes gain the 9 ns of the
-longer period and keep their hold slack, and pt_out is limited by rst_n
-through the reset bypass, which test_mode opens.
+longer period and keep their hold slack.
 
 The stall and the digit broadcasts meet at both corners with no exception.
-The stall keeps 303.2 ps of setup at SS and 100.7 ps of hold at FF, and the
-broadcasts 118.4 ps and 51.2 ps.
+The stall keeps 262.6 ps of setup at SS and 98.5 ps of hold at FF, and the
+broadcasts 140.1 ps and 45.9 ps.
 
 3 Limiting class
 ================
 
-The clock is limited by the input ports of the compute clock. pt_in has the
-least setup slack at SS (26.8 ps, pt_valid to u_point_port.data_q[53]), and
-bk_in follows at 28.9 ps (bk_ready to u_bucket_port.tail_q[11]). The
-pt_valid path from the func SS session reads:
+On the final layout no port limits the clock. The least setup slack at SS
+is an internal path of the sequencer (30.7 ps, u_sequencer.turn_q to
+u_sequencer.previous0_q[0]), which lies in no named class. pt_in follows
+at 65.3 ps, because the clock and hold changes of run 09 left fewer hold
+buffers on the point port's enable path. The least hold slack at FF
+(6.0 ps) is a scan hop into SI in u_mul1, also outside the classes.
 
-::
+The sequencer path is a chain of AO331 and OA331 cells on the lane
+selection that feeds the next pair's operand registers. The next step to
+raise its margin would be to let the ECO stage repair setup with a margin
+(it now repairs only failing paths), or to move that selection one stage
+earlier in the RTL, which would need a change after the freeze.
 
-   768.4 ^ input external delay
-   809.1 ^ input9934/Y (BUFx2_ASAP7_75t_R)
-   877.8 v _121093_/Y (OR3x4_ASAP7_75t_SL)
-   962.4 ^ fanout10731/Y (BUFx3_ASAP7_75t_SL)
-  1025.2 ^ _126047_/Y (OA222x2_ASAP7_75t_R)
-  1054.8 ^ hold16512/Y (BUFx2_ASAP7_75t_R)
-  1079.7 ^ hold16513/Y (BUFx2_ASAP7_75t_R)
-  1105.4 ^ hold16514/Y (BUFx2_ASAP7_75t_R)
-  1138.3 ^ hold19630/Y (BUFx4_ASAP7_75t_R)
-  1165.1   data required time
-    26.8   slack (MET)
+4 First layout
+==============
 
-Four hold buffers behind the enable mux of data_q[53] take 113 ps of the
-path. They serve the hold path from pt_data, which starts 0 ps after the
-mean clock arrival and keeps 28.3 ps of hold at FF with them. On bk_ready,
-three hold buffers (hold19969, hold16622 and hold16623, 115.6 ps) sit on the
-port net ahead of its fan-out, for the hold path to u_bucket_port.head_q
-(37.2 ps at FF), and they delay the setup path to tail_q as well. Run 09
-(hold buffers and clock tree as built) found nearly all port hold buffers
-needed, so the delay cannot simply be removed.
+On the layout of commit 6b91f85, before those changes, the clock was
+limited by the input ports of the compute clock: pt_in at 26.8 ps (pt_valid
+to u_point_port.data_q[53]) and bk_in at 28.9 ps (bk_ready to
+u_bucket_port.tail_q[11]). Four hold buffers behind the enable mux of
+data_q[53] took 113 ps of that path, serving the hold path from pt_data,
+and three on the bk_ready net ahead of its fan-out took 115.6 ps. The
+figures of that layout are compared with the final ones in the following
+table, in ps.
 
-4 Next step
-===========
+================= ================ ================ ================ ================
+Class             Setup SS, before Setup SS, after  Hold FF, before  Hold FF, after
+================= ================ ================ ================ ================
+whole_block       26.8             30.7             12.1             6.0
+stall_gates       303.2            262.6            100.7            98.5
+broadcast_mul0    118.4            140.1            51.2             45.9
+broadcast_mul1    129.4            145.1            51.5             55.6
+pt_in             26.8             65.3             28.3             10.4
+bk_in             28.9             135.0            37.2             19.6
+================= ================ ================ ================ ================
 
-The hold delay should move off the segments that the setup paths share. On
-the point port it belongs on each pt_data branch ahead of the enable mux,
-and on bk_ready on the branch into head_q. The hold slack of pt_data and
-bk_ready would stay as it is, and up to about 110 ps would come off the
-pt_valid and bk_ready setup paths. This can be tried as an ECO on the final
-database (remove the buffers, insert them on the branch nets, route again
-incrementally) and measured with this check and the sign-off slack check.
-It was not tried here.
+Moving the port hold delay off the segments that the setup paths share (on
+each pt_data branch ahead of the enable mux, and on the bk_ready branch
+into head_q) was the proposed next step there. It was not tried, because
+the final layout no longer has a port as its limit.
 
 5 Caveats and unchecked items
 =============================
 
-The layout tool's extraction is more pessimistic than the sign-off's on
-these paths. The sign-off slack check of run 05 gave 34.0 ps on bk_ready to
+On the layout of 6b91f85 the layout tool's extraction was more
+pessimistic than the sign-off's on the port paths. The sign-off slack check of run 05 gave 34.0 ps on bk_ready to
 tail_q[11] and 34.8 ps on pt_valid to data_q[53]. A func SS session that
 read the sign-off's SPEF through PATH_CLASSES_SPEF gave 34.3 and 34.6 ps,
 so the gap of about 7 ps comes from the extraction. With that SPEF the four
 classes of least setup slack keep their order (pt_in, bk_in and the two
 broadcasts).
 
-The whole-block hold slack at FF (12.1 ps) is a scan path into SI
-(u_point_port.bucket_q[1] to u_addsub.g_slice[30].second_plain_bits[3]),
-which lies outside every class. The SRAM classes rest on the typical-only
+On the layout of 6b91f85 the whole-block hold slack at FF (12.1 ps) was a
+scan path into SI (u_point_port.bucket_q[1] to
+u_addsub.g_slice[30].second_plain_bits[3]), which lies outside every class. The SRAM classes rest on the typical-only
 SRAM model with its 10% derate and are estimates.
 
 ``make path-classes-bad`` fails as intended on reports in which the shift
