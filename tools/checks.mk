@@ -170,7 +170,7 @@ xcheck-bad:
 		|| { echo "xcheck-bad: no unknown pt_ready"; tail -20 $(XCHECK_DIR)/bad.log; exit 1; }
 	@echo "xcheck-bad: the stand-in failed as expected"
 
-checks-bad: measure-bad scan-sim-bad xcheck-bad
+checks-bad: measure-bad scan-sim-bad xcheck-bad path-classes-bad
 
 # -----------------------------------------------------------------------------
 # Worst path of each timing class
