@@ -98,7 +98,7 @@ model-test:
 signoff-ci:
 	signoff run signoff/bucket_engine.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
 
-ci: model-test test-units signoff-ci flow-ci checks-ci
+ci: model-test test-units test-resets test-resets-bad signoff-ci flow-ci checks-ci
 	@echo "ci: all checks passed"
 
 # =============================================================================

@@ -11,16 +11,15 @@ The bucket engine is one of the 64 engines in the column of the multi-scalar
 multiplication unit, between the point-distribution network on the west and
 the bucket-reduction unit on the east. It is one flat ASAP7 macro with nine
 fakeram_256x128 SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C, 5% OCV). The
-whole sign-off run on commit 39c5c3f signed it off. The layout built at
-commit 6b91f85 is the same layout, since its final DEF has the digest that
-this sign-off run checked. The tables printed by the generator described
+whole sign-off run on commit b437dfd (run 13) signed off the layout of
+commit 590d350, whose layout inputs that commit keeps unchanged. The tables printed by the generator described
 under Generated tables carry a comment saying so in the source of this
 document.
 
 1 Outline and placement
 =======================
 
-In the layout built at commit 6b91f85 the block is 108.918 um wide and
+In the layout of commit 590d350 the block is 108.918 um wide and
 423.36 um tall, with its core 2.16 um inside each edge (104.598 x 419.04 um).
 It is placed in orientation N in all 64 engines. The point port then faces
 west, the bucket port faces east, and the ring enters on the north edge and
@@ -31,12 +30,13 @@ The abstract blocks all layers from M1 to M9 over the whole block, so the
 chip routes no wire across it and reaches it only at its pins. Inside the
 block signals use M1 to M7, and M8 and M9 carry the grid.
 
-The engines of the column must not abut. The ring and scan pins of the north
-and south edges do not line up, and some south pins sit at the x of a north
-pin of another signal (see Pins), so abutment would short them. A routing
-channel must be left between each engine and the next, in which the chip
-joins the ports listed under Pins and brings ring_clk, ring_rst_n, test_mode
-and scan_en to the north edge of the engine below. The block sets no height
+The engines of the column must not abut. Each south ring and scan pin
+stands at the x of the north pin that it feeds in the engine below (see
+Pins), so those joins are straight wires, but ring_clk, ring_rst_n,
+test_mode and scan_en enter on the north edge and have no partner on the
+south edge. A routing channel must be left between each engine and the
+next, in which the chip joins the ports listed under Pins and brings those
+four inputs to the north edge of the engine below. The block sets no height
 for this channel.
 
 2 Pins
@@ -44,32 +44,33 @@ for this channel.
 
 .. Printed by scripts/integration_tables.py (pins)
 
-The signal pins of the layout built at commit 6b91f85 are listed by edge in
-the following table. Positions are pin centres along the edge, in um from the
+The signal pins of the layout of commit 590d350 are listed by edge in the
+following table. Positions are pin centres along the edge, in um from the
 south-west corner of the block.
 
 ===== =================== ====== ===== ========= ======= ====
 Edge  Ports               Dir    Layer From (um) To (um) Pins
 ===== =================== ====== ===== ========= ======= ====
-west  pt_data[63:0]       input  M4    270.732   280.428 64
+west  pt_data[63:0]       input  M4    272.076   281.964 64
 west  clk                 input  M4    280.668   280.668 1
-west  pt_valid            input  M4    295.212   295.212 1
-west  pt_ready            output M4    295.788   295.788 1
+west  pt_valid            input  M4    283.308   283.308 1
+west  pt_ready            output M4    285.612   285.612 1
 west  rst_n               input  M4    306.252   306.252 1
 east  bk_data[63:0]       output M4    254.700   260.748 64
-east  bk_ready            input  M4    262.476   262.476 1
-east  bk_valid            output M4    296.268   296.268 1
+east  bk_ready            input  M4    260.844   260.844 1
+east  bk_valid            output M4    287.724   287.724 1
 north scan_in[7]          input  M5    0.780     0.780   1
-north ring_in_data[31:0]  input  M5    14.700    19.788  32
-north ring_in_valid       input  M5    16.812    16.812  1
-north ring_clk            input  M5    16.908    16.908  1
+north ring_in_data[31:0]  input  M5    13.452    20.652  32
+north ring_clk            input  M5    16.620    16.620  1
+north test_mode           input  M5    16.716    16.716  1
+north ring_in_valid       input  M5    17.292    17.292  1
 north ring_rst_n          input  M5    17.676    17.676  1
-north test_mode           input  M5    17.772    17.772  1
-north scan_en             input  M5    57.324    57.324  1
+north scan_en             input  M5    60.396    60.396  1
 north scan_in[6:0]        input  M5    106.860   108.108 7
-south ring_out_data[31:0] output M5    13.644    20.172  32
-south ring_out_valid      output M5    17.580    17.580  1
-south scan_out[7:0]       output M5    35.532    36.204  8
+south scan_out[7]         output M5    0.780     0.780   1
+south ring_out_data[31:0] output M5    13.452    20.652  32
+south ring_out_valid      output M5    17.292    17.292  1
+south scan_out[6:0]       output M5    106.860   108.108 7
 ===== =================== ====== ===== ========= ======= ====
 
 Each signal pin is a shape of 0.024 x 0.084 um at the die edge, on M4 on the
@@ -86,20 +87,19 @@ are the ends of the ring and of the chains at the chip.
 .. Printed by scripts/integration_tables.py (joins)
 
 The ports that meet between an engine and the engine south of it are given in
-the following table, with x ranges from the layout built at commit 6b91f85.
+the following table, with x ranges from the layout of commit 590d350.
 
-======================== ================ ======================== ================== ===================
-South port, engine above x (um)           North port, engine below x (um)             Largest offset (um)
-======================== ================ ======================== ================== ===================
-ring_out_valid           17.580 to 17.580 ring_in_valid            16.812 to 16.812   0.768
-ring_out_data[31:0]      13.644 to 20.172 ring_in_data[31:0]       14.700 to 19.788   2.304
-scan_out[6:0]            35.532 to 36.204 scan_in[6:0]             106.860 to 108.108 72.576
-scan_out[7]              35.628 to 35.628 scan_in[7]               0.780 to 0.780     34.848
-======================== ================ ======================== ================== ===================
+======================== ================== ======================== ================== ===================
+South port, engine above x (um)             North port, engine below x (um)             Largest offset (um)
+======================== ================== ======================== ================== ===================
+ring_out_valid           17.292 to 17.292   ring_in_valid            17.292 to 17.292   0.000
+ring_out_data[31:0]      13.452 to 20.652   ring_in_data[31:0]       13.452 to 20.652   0.000
+scan_out[6:0]            106.860 to 108.108 scan_in[6:0]             106.860 to 108.108 0.000
+scan_out[7]              0.780 to 0.780     scan_in[7]               0.780 to 0.780     0.000
+======================== ================== ======================== ================== ===================
 
-In the layout built at commit 6b91f85, 16 south pins share their x position
-with a north pin of another signal (for example ring_out_data[10] and
-ring_in_data[15], both at 14.796 um).
+In the layout of commit 590d350, no south pin shares its x position with a
+north pin of another signal.
 
 3 Clocks
 ========
@@ -114,7 +114,7 @@ the frequency of clk (interface specification, Ports).
 Clock     Pin                 Mode func    Mode shift    Logic
 ========= =================== ============ ============= ==================================
 clk       west, M4, y 280.668 1.0 ns       10.0 ns       compute, pt_*, bk_*, chains 0 to 6
-ring_clk  north, M5, x 16.908 10.0 ns      10.0 ns       ring node, ring_*, chain 7
+ring_clk  north, M5, x 16.620 10.0 ns      10.0 ns       ring node, ring_*, chain 7
 ========= =================== ============ ============= ==================================
 
 The block was closed with 30 ps of setup and 10 ps of hold uncertainty on
@@ -157,13 +157,14 @@ engines, and must be checked at the chip with the Liberty views.
 .. Printed by scripts/integration_tables.py (clock arrival)
 
 The mean arrival of each clock at the registers, counted from its clock pin,
-is given in the following table from the whole sign-off run on commit 39c5c3f.
+is given in the following table from the whole sign-off run on commit b437dfd
+(run 13).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      247 ps 151 ps
-ring_clk 126 ps 81 ps
+clk      251 ps 154 ps
+ring_clk 104 ps 66 ps
 ======== ====== ======
 
 4 Resets
@@ -229,8 +230,8 @@ are pins on M9 straps.
 
 .. Printed by scripts/integration_tables.py (supply pins)
 
-The supply pins of the layout built at commit 6b91f85 are given in the
-following table, with strap centres in um from the west edge.
+The supply pins of the layout of commit 590d350 are given in the following
+table, with strap centres in um from the west edge.
 
 === ===== ====== ======= ====== ================================ ===========
 Net Layer Width  Pitch   Straps Centres (um)                     Length
@@ -247,20 +248,20 @@ along their length and not only at the ends of the column.
 
 .. Printed by scripts/integration_tables.py (power)
 
-The power figures of the whole sign-off run on commit 39c5c3f are given in the
-following table, at SS in mode func with the activity of the workload run of
-the testbench.
+The power figures of the whole sign-off run on commit b437dfd (run 13) are
+given in the following table, at SS in mode func with the activity of the
+workload run of the testbench.
 
 ============================== =============== ====================================
 Figure                         Value           Note
 ============================== =============== ====================================
-Workload power, total          73.9 mW
-Workload power, standard cells 21.5 mW
+Workload power, total          74.6 mW
+Workload power, standard cells 22.2 mW
 Workload power, SRAMs          52.4 mW         9 SRAMs, typical view plus 3 mW each
-Leakage, total                 2.01 mW         included in the workload power
+Leakage, total                 2.18 mW         included in the workload power
 Leakage, SRAMs                 1.16 mW         typical view
-Static IR drop, VDD            0.83% (5.25 mV) 28% of 3%, leaving 2.17% (13.6 mV)
-Static IR drop, VSS            0.95% (6.00 mV) 32% of 3%, leaving 2.05% (12.9 mV)
+Static IR drop, VDD            0.88% (5.53 mV) 29% of 3%, leaving 2.12% (13.4 mV)
+Static IR drop, VSS            0.87% (5.48 mV) 29% of 3%, leaving 2.13% (13.4 mV)
 ============================== =============== ====================================
 
 The budget of the chip is taken to be the limit per rail of the design
@@ -270,8 +271,8 @@ their drop at the M9 pins of the block within the share that the table
 leaves. The SRAM figures rest on the typical SRAM view and on the planning
 figure per SRAM, so the power and the drop are estimates. The
 activity comes from a simulation without cell delays, which leaves out glitch
-power. SLVT cells are 8.0% of the cells (limit 25%), as measured by make
-measure on the layout of the whole sign-off run on commit 39c5c3f.
+power. SLVT cells are 9.6% of the cells (limit 25%), as measured by make
+measure on the layout of commit 590d350.
 
 6 Scan and test
 ===============
@@ -283,8 +284,8 @@ ring_clk, and are stitched by place after global placement.
 
 .. Printed by scripts/integration_tables.py (scan chains)
 
-The scan chains of the layout built at commit 6b91f85 are given in the
-following table, traced from scan_in to scan_out through the routed nets.
+The scan chains of the layout of commit 590d350 are given in the following
+table, traced from scan_in to scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
 Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
@@ -305,8 +306,8 @@ so a chain inverts once at each flop. A chain of even length is therefore
 non-inverting from scan_in to scan_out and a chain of odd length inverts. The
 table gives the parity after tracing the routed nets, repair buffers included.
 The scan shift simulation (make scan-sim) checks the same rule on the final
-netlist, and it passed among the project checks of the whole sign-off run on
-commit 39c5c3f. A chain joined through n engines inverts when it inverts in
+netlist, and it passed among the project checks of run 13 on the layout of
+commit 590d350. A chain joined through n engines inverts when it inverts in
 one engine and n is odd.
 
 The test controls are used as the following table shows. test_mode is
@@ -381,9 +382,9 @@ The following limits apply to the figures and views above.
   corner with a 10% derate. SRAM timing, power and IR drop are estimates.
   The kit has no SRAM layout, so the GDS holds the SRAMs as abstracts, and
   DRC and LVS take them as their LEF pins.
-* The DRC of the whole sign-off run on commit 39c5c3f ran 258 rules of the
-  ASAP7 deck on 95 of the 473 windows of the die, so the other windows are
-  unchecked. Its 45,450 markers lie in 13 rules that stock blocks break too
+* The DRC of the whole sign-off run of run 13 ran 258 rules of the ASAP7
+  deck on 95 of the 473 windows of the die, so the other windows are
+  unchecked. Its 48,672 markers lie in 13 rules that stock blocks break too
   and were not judged.
 * The kit has no LVS deck. The same run traced the metal and vias of the GDS
   to the pins of the cells (no short, no open net of 90,741, all 222 ports
@@ -391,14 +392,14 @@ The following limits apply to the figures and views above.
 * The kit has one set of RC rules, so the two parasitic files differ only in
   their corner.
 * No test patterns were generated, and fault coverage is not known.
-* The size is about half over the planned 50,000 cells (85,379 placed cells
+* The size is about half over the planned 50,000 cells (84,544 placed cells
   at the smallest allowed digit width).
-* Global routing ends with three gcell edges over the layer reserve, which
-  detailed routing clears with no violation.
+* Global routing ends with six gcell edges over the layer reserve by one
+  track each, which detailed routing clears with no violation (run 12).
 * Five mutants survive the sign-off draw of mutants, each for a written reason,
   and each fails a check outside that draw (run 06).
-* About 2,850 hold buffers were added at the clock tree and are not broken
-  down by path.
+* Hold at FF keeps 5.9 ps on extracted wires, since the repairs aim at a
+  5 ps margin and the ECO stage at 2 ps (run 09).
 
 9 Generated tables
 ==================
@@ -415,5 +416,5 @@ names set to the new runs:
 ::
 
    python3 scripts/integration_tables.py \
-       --layout-run "the layout built at commit 6b91f85" \
-       --signoff-run "the whole sign-off run on commit 39c5c3f"
+       --layout-run "the layout of commit 590d350" \
+       --signoff-run "the whole sign-off run on commit b437dfd (run 13)"

@@ -198,11 +198,12 @@ The clocks are asynchronous. LIMIT and FLUSH writes cross into clk by a
 four-phase request and acknowledge handshake with a held payload and two-flop
 synchronizers. The counters, the next limit and the flush state cross back
 as a snapshot that a free-running handshake renews and holds while the ring
-side samples it. The clock enters on the west edge near mid-height and is
-spread by a trunk running north and south. Each SRAM clock pin has a buffer
+side samples it. The clock enters on the west edge above mid-height and
+runs to a root buffer near the core centre, below which the tree has two
+balanced halves, north and south. Each SRAM clock pin has a buffer
 of its own beside its column, fed from a tree net one or two levels above
-the register leaves, so that the SRAMs share the flops' arrival (235 to
-267 ps against a mean of 247 ps at SS, run 04).
+the register leaves, so that the SRAMs arrive close to the flops (224 to
+274 ps against flops at 253 to 278 ps at SS, run 09).
 
 7.2 Resets
 ----------

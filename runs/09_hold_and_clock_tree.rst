@@ -166,9 +166,134 @@ tail_q, 285.9 ps), about 10 ps behind the latest gated flop. The report
 takes the rising edge, and its latest arrival (285.9 ps) stays below the
 293.9 ps of make measure. That difference was not traced.
 
-5 Not checked
+5 Fix of the scan-in class
+==========================
+
+Two changes attack the cause, and both were judged at the clock tree and
+global routing stages before the layout was routed.
+
+* The chains are stitched by clock gate (flow/scan_stitch.tcl). The flops
+  behind one gate are taken together, north to south, and the gates are
+  shared out among the seven compute chains in vertical bands of equal flop
+  count, so that each chain still runs from the north edge to the south
+  edge. A hop inside a gate's group stays on one branch of the tree.
+* The hold margin of the repairs is cut from 15 to 5 ps (hold_margin in
+  flow/settings.tcl), the size of the gap between estimated and extracted
+  wires on these paths (section 3). The ECO stage (run 11) repairs any
+  path that still misses on extracted wires, with a margin of 2 ps.
+
+The margin alone was not enough, as the trials in the following table
+show. With the placement stitch, the global routing stage found many scan
+hops between 0 and 5 ps after the clock tree stage had repaired them to
+5 ps, and buffered them again.
+
+================================================ ========== ========== ======= ===========
+Trial (each with the density band of run 12)     Hold buf.  Hold buf.  Total   Setup SS at
+                                                 tree stage global rt.         global rt.
+================================================ ========== ========== ======= ===========
+Margin 15 ps, placement stitch (run 04 flow)     2,828      650        3,478   7.9
+Margin 15 ps, placement stitch, band             3,080      --         --      --
+Margin 5 ps, placement stitch                    1,327      1,797      3,124   23.1
+Margin 5 ps, stitch by clock gate                1,069      661        1,730   0.7
+Margin 5 ps, stitch by gate, root at the centre  697        389        1,086   -0.6
+================================================ ========== ========== ======= ===========
+
+6 Clock tree at the centre
+==========================
+
+The clock pin sits on the west edge at y = 280.7 um, 69 um above
+mid-height. The tree builder's own topology starts its first branch near
+the pin. The structure chosen for the 4:1 outline puts a root buffer
+(BUFx16f, clock_root) on the clock net at the core centre ahead of the tree
+builder, which then builds two halves north and south below it
+(flow/cts.tcl). After legalization and repair the root stands at (58.6,
+249.2) um. It was judged at the clock tree stage against the same flow
+without it, and it was kept, because every figure improved or held, as
+the following table shows (layout tool's own reports on the final stage,
+extracted wires, in ps).
+
+============================================ ============ =============
+Figure                                       Tree builder Root at the
+                                             topology     centre
+============================================ ============ =============
+Tree latency at the tree stage               271.0-288.9  282.7-298.3
+Tree skew at the tree stage                  17.9         15.6
+Hold buffers, tree and global routing stages 1,730        1,086
+Insertion at SS, late, all sinks             250.5-316.5  262.0-305.6
+Insertion at SS, late, flops                 267.3-292.8  278.2-305.6
+Setup at SS after routing                    15.7         24.0
+Hold at FF after routing                     6.9          7.4
+============================================ ============ =============
+
+The final layout (commit 590d350) adds the aligned south pins of run 12.
+Its tree is recorded in the following table, from make clock-tree-report.
+
+============================================== =============================
+Figure                                         Final layout
+============================================== =============================
+Levels from the port to the registers          6 to 7
+Clock buffers and gates by level               1, 1, 3, 12, 69, 185, 754
+Clock gates                                    293, at levels 5 to 7
+Insertion at SS, late, all sinks               224.0 to 277.9 ps (median 266.7)
+Insertion at SS, late, flops                   253.0 to 277.9 ps
+Insertion at SS, late, SRAMs                   224.0 to 273.7 ps (median 249.9)
+Insertion at SS, early, all sinks              193.7 to 237.4 ps
+ring_clk                                       69 flops, 3 levels, 111.4 to 117.9 ps
+============================================== =============================
+
+The spread at the flops fell from 33.7 ps (252.2 to 285.9) to 24.9 ps. The
+SRAMs still arrive about 17 ps ahead of the flops at the median, because
+each hangs on a buffer of its own one level above the flop leaves.
+
+7 Result
+========
+
+The hold buffers of the final layout are broken down in the following
+table (make hold-buffers on the final layout of commit 590d350).
+
+=================================== ======= ======== ========== ============
+Class                               Buffers Chains   Area (um2) Leakage (nW)
+=================================== ======= ======== ========== ============
+Scan-in (SI) between scan flops     82      76       6.21       83.7
+SRAM inputs                         295     185      23.55      366.2
+Ports, crossings and synchronizers  160     78       13.38      227.2
+Register D of ordinary paths        259     254      19.64      284.3
+Total                               796     593      62.78      961.4
+=================================== ======= ======== ========== ============
+
+The figures before and after are compared in the following table. Hold
+is met at FF in both modes, since the functional constraints with scan_en
+left free time the shift hops too, and the sign-off slack check times the
+shift mode on its own (run 13).
+
+=========================================== ============== ==============
+Figure                                      6b91f85        590d350
+=========================================== ============== ==============
+Hold buffers                                3,488          796
+Scan-in hold buffers                        2,895          82
+Hold buffer area (um2)                      270.0          62.8
+Hold buffer leakage at SS (nW)              3,831          961
+Workload power at SS (sign-off power)       73.90 mW       74.63 mW
+Leakage at SS, whole block (sign-off power) --             2.18 mW
+Wire length (sign-off routing)              667,221 um     721,396 um
+Hold slack at FF (sign-off slack)           12.0 ps        5.9 ps
+Setup slack at SS (sign-off slack)          34.0 ps        37.8 ps
+=========================================== ============== ==============
+
+The sign-off figures of 590d350 come from the whole sign-off run of run 13.
+The workload power rose by 1%, although the hold buffers lost three
+quarters of their area and leakage. The wire length rose by 8%, mostly in
+the scan hops, which now follow the clock gates rather than the shortest
+walk, and each scan hop loads the QN output of a flop that switches with
+its data. The hold buffers' leakage (about 1 uW) is too small a share of
+the block's 2.18 mW to show in the total. Hold at FF keeps 5.9 ps against
+the 10 ps hold uncertainty of the constraints, since the repairs now aim
+at 5 ps and the ECO stage at 2 ps on extracted wires.
+
+8 Not checked
 =============
 
-Hold at SS and in the shift constraints was not analysed here, and no
-buffer was removed to confirm the slack without buffers. The reports are
+Hold at SS and in the shift constraints was not analysed by these scripts
+(the sign-off slack check times both), and no buffer was removed to confirm
+the slack without buffers. The reports are
 build/checks/hold_buffers.txt and build/checks/clock_tree.txt.

@@ -209,11 +209,31 @@ Router stopped once (section 4)  38 s   40.6 s       2.9 GB
 Slew limit of 150 ps (section 4) 23 s   26.1 s       2.7 GB
 ================================ ====== ============ ===========
 
-5 Not checked
+5 In the flow
+=============
+
+The stage runs in make between detailed routing and the final stage
+(11_eco in tools/flow.mk), with the flow's eight threads. On the final
+layout of commit 590d350 it read the slacks of the following excerpt,
+found no violation, and copied the routed database through in 3 s, so the
+final stage starts from the routed database unchanged.
+
+::
+
+    ECO before repair, slack in ps:
+      check             slow      fast       tns   failing
+      setup             30.7     213.0       0.0         0
+      hold              21.3       6.0       0.0         0
+      slew                                               0
+      capacitance                                        0
+      fanout                                             0
+    ECO: no violations, so nothing is changed and the routed database is copied through
+
+6 Not checked
 =============
 
 The sign-off command was not run on an ECO output, so sign-off slack, DRC
-and LVS of a repaired layout are unchecked. The stage has not yet run
-inside make. A real stop of the router at a pin without access was not
+and LVS of a repaired layout are unchecked; on the final layout the stage
+changed nothing. A real stop of the router at a pin without access was not
 seen, and the fallback was reached only by a forced failure. The
 electrical repair was run only under the tightened limit above.

@@ -6,3 +6,11 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 05_whole_signoff,2e8e6e2,2,signoff,85379,12100.4,56.8,34.0,0,12.0,3,0,whole sign-off FAIL on crossings only; crossings listed and passed alone
 05_whole_signoff,39c5c3f,2,signoff,85379,12100.4,56.8,34.0,0,12.0,3,0,whole sign-off PASS (29 checks); own checks pass
 05_whole_signoff,992aa09,2,signoff,85379,12100.4,56.8,34.0,0,12.0,3,0,make signoff from a fresh clone: PASS (28 checks; lock not applicable there); own checks pass
+06_mutant_tests,deac55a,2,rtl,,,,,,,,,bench coverage and mutants on RTL: 27 of 30 and 18 of 20 with the delivery strobe caught; the other five fail the ring unit bench or the bank read check or the inverter unit bench or four-state runs
+07_reset_tests,64b5e27,2,simulation,,,,,,,,,reset testbench: 20 of 20 runs pass with two-or-three-cycle reset windows; test-resets-bad fails on the short reset and on windows shifted either way
+08_handoff_checks,7fd9f44,2,handoff,,,,,,,,,hand-off views checked on the final database: Liberty within 0.91 ps (SS) and 0.51 ps (FF) of flat timing; LEF; netlist proof and scan shift; SDC at both corners and modes; bad cases fail
+09_hold_and_clock_tree,590d350,2,final,84544,12032.2,56.6,30.7,0,6.0,6,0,hold buffers 796 against 3488 (scan-in 82 against 2895) after clock root at the centre and stitch by clock gate with a 5 ps margin; flow's extracted timing
+10_path_classes,590d350,2,final,84544,12032.2,56.6,30.7,0,6.0,,,worst path by class: stall +262.6/+98.5 and broadcasts +140.1/+45.9 ps setup SS/hold FF; internal sequencer path limits setup
+11_eco_stage,345e682,2,eco,,,,,,,,,ECO stage on copies: clean layout copied through; made misses -82.7/-2.5 ps repaired to +4.0/+11.4 ps with no router violation; on 590d350 in make it changed nothing
+12_congestion,590d350,2,global_route,84544,,,,,,6,0,overflow in one bundle of point write data beside the bank write-data logic; density band kept; reserve 0.25 on every layer
+13_closure_signoff,b437dfd,2,signoff,84544,12032.2,56.6,37.8,0,5.9,6,0,whole sign-off PASS (28 checks) on the layout of 590d350 with the die area goal; figures recorded

@@ -18,69 +18,81 @@ memory on the east edge, the arithmetic in the middle channel. It is made by
 ## Targets and results
 
 The targets of the specification are set against the measured results in
-the following table. The figures come from the whole sign-off run on commit
-39c5c3f (runs/signoff.csv) and the project's own checks on the same layout,
-unless the last column names another run of [runs/](runs/).
+the following table. The figures come from the whole sign-off run of run 13
+(commit b437dfd, layout of commit 590d350, runs/signoff.csv) and the
+project's own checks on the same layout, unless the last column names
+another run of [runs/](runs/).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +34.0 ps | sign-off slack |
-| Hold at FF, 10 ps uncertainty | >= 0 | +12.0 ps | sign-off slack |
-| Ring clock, scan shift | 100 MHz | met (+1,450 ps in shift) | sign-off slack |
-| Port budgets | 500 ps west, 450 ps east, 4 ns ring | met, from the mean clock arrival | sign-off sdc, slack |
-| Stall and digit broadcasts | no exception | none covers them | constraints/ |
+| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +37.8 ps | sign-off slack |
+| Hold at FF, 10 ps uncertainty | >= 0 | +5.9 ps (+21.4 ps at SS) | sign-off slack |
+| Ring clock, scan shift | 100 MHz | met (+1,397 ps in shift) | sign-off slack |
+| Port budgets | 500 ps west, 450 ps east, 4 ns ring | met, from the mean clock arrival (251 ps at SS) | sign-off sdc, clocks, slack |
+| Stall and digit broadcasts | no exception | none covers them; stall +262.6 ps setup at SS and +98.5 ps hold at FF, broadcasts +140.1 and +45.9 ps | make path-classes, run 10 |
 | Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | sign-off goals |
 | Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | mont_mul unit bench |
-| Size | about 50,000 cells (ceiling 100,000) | 73,021 synthesized, 85,379 placed | run 01, sign-off size |
-| Outline | 4:1, from 52% at RTL freeze | core 104.598 x 419.04 um (4.01:1), 51.9% at floorplan | flow/settings.tcl |
-| Utilization after routing | | 56.8% | sign-off placement |
-| SLVT share | <= 25% of cells | 8.0% | make measure |
-| Static IR drop, 3 mW a SRAM | <= 3% a rail | 0.95% | sign-off ir |
+| Size | about 50,000 cells (ceiling 100,000) | 73,021 synthesized, 84,544 placed | run 01, sign-off size, placement |
+| Outline | 4:1, frozen at RTL freeze, die at most 46,112 um2 | core 104.598 x 419.04 um (4.01:1), die 46,112 um2 | sign-off goals, flow/settings.tcl |
+| Utilization after routing | | 56.6% | sign-off placement |
+| SLVT share | <= 25% of cells | 9.6% | make measure |
+| Static IR drop, 3 mW a SRAM | <= 3% a rail | 0.88% | sign-off ir |
 | Routing layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | sign-off routing |
-| Clock skew and insertion at SS | | 28.8 ps at port registers, 247 ps mean; 120 ps over all registers with derates, insertion 203 to 294 ps | sign-off clocks, make measure |
+| Clock skew and insertion at SS | | 29.2 ps at port registers; flops 253 to 278 ps late, SRAMs 224 to 274 ps | sign-off clocks, make clock-tree-report |
+| Hold buffers | | 796 (3,488 before run 09) | make hold-buffers, run 09 |
 | DRC, LVS | clean | 0 violations, 7 of 7 LVS items | sign-off drc, lvs |
-| Scan | full, eight chains | 12,751 scan flops in 8 chains, shift simulation passes | make scan-sim |
-| Power at SS on the workload | | 73.9 mW | sign-off power |
+| Scan | full, eight chains | 12,759 scan flops in 8 chains, shift simulation passes | make scan-sim |
+| Power at SS on the workload | | 74.6 mW (2.18 mW leakage) | sign-off power |
 
 ## Status
 
-RTL freeze is declared at commit d26d3bb. The outline that the first full
-synthesis of that commit gave at 52% starting utilization (core 104.598 x
-419.04 um, 12,640 um2 of SRAM, 10,112 um2 of cells) is frozen with it in
-flow/settings.tcl. The frozen settings rebuild the signed-off layout byte for
-byte. A later RTL change needs
-a reason from a report, a review or a failing test, named in its commit.
+RTL freeze is declared at commit d26d3bb, with the outline of its first full
+synthesis at 52% starting utilization (core 104.598 x 419.04 um) frozen in
+flow/settings.tcl and held by the locked limits as a goal. Later layout
+changes, all within that outline, are the clock root at the core centre,
+scan chains stitched by clock gate, hold repair at a 5 ps margin, a
+post-route ECO stage, a density band beside the inner bank column and
+south ports aligned under their north partners (runs 09, 11 and 12).
 
 Closed:
 
-- RTL, reference model, unit benches and the eleven-run top-level testbench,
-  which pass in both simulators; coverage 99.75% of lines and 99.61% of
-  branches; mutants 27 of 30 and 17 of 20 caught.
+- RTL, reference model, unit benches, the eleven-run top-level testbench
+  with its bank read check, and the reset testbench (runs 06 and 07), which
+  pass in both simulators; coverage 99.75% of lines and 99.62% of
+  branches; mutants 27 of 30 and 18 of 20 caught.
 - The Murphi models of the protocol (make model) and the tests of their
   counterexamples.
-- The routed layout with GDS, and the hand-off views (make handoff).
-- Sign-off: the whole `signoff run` on commit 39c5c3f ends in SIGNOFF PASS
-  (29 checks passed; frozen, antenna, rebuilt, levels and faults not
-  applicable), and the own checks (handoff, measure, scan-sim, xcheck and
-  their failing cases) pass on the same layout (run 05). The block is
-  signed off at that commit. Later commits change documents, records and
-  the frozen outline setting, which rebuilds the same layout byte for byte.
-  `make signoff` in a fresh clone of commit 992aa09 rebuilt every stage to GDS
-  and passed again (run 05).
+- The routed layout with GDS, the hand-off views (make handoff) and their
+  own checks (make handoff-check, run 08).
+- Sign-off: the whole `signoff run` on commit b437dfd ends in SIGNOFF PASS
+  (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+  applicable), and the own checks pass on the same layout (run 13).
+- The worst path of each timing class at both corners and modes (run 10),
+  the hold buffers by class with the fix of the largest class (run 09), the
+  clock tree as built and at the centre (run 09), and the ECO stage (run
+  11).
 
 Open:
 
 - The size is about half over the planned 50,000 cells, although d = 2 is
   the smallest allowed digit width. Every arithmetic unit synthesized at
   about twice its planned size (run 01).
-- Global routing ends with three gcell edges over the layer reserve, which
-  detailed routing clears with no violation (run 04).
-- Six mutants survive the top-level testbench, each for a reason written in
-  run 03. One of them is caught by the inverter's unit bench.
-- The sign-off DRC of ASAP7 samples 95 of 473 windows, and LVS traces metal
-  to pins without extracting devices, as the command does for this kit.
-- About 2,850 hold buffers were added at the clock tree and not broken down
-  by path.
+- Global routing ends with six gcell edges over the layer reserve by one
+  track each, all with free tracks, which detailed routing clears with no
+  violation. The cause is the point data that runs from the point port to
+  every SRAM row of both banks, in one bundle beside the bank write-data
+  logic, and removing it would need an RTL change (run 12).
+- Five mutants survive the sign-off draw. Each fails a check outside it:
+  the ring unit bench, the bank read check of the simulator runs, the
+  inverter's unit bench or the four-state runs (run 06).
+- The counter snapshot can be older than four ring cycles when a
+  synchronizer of its handshake resolves late, which the interface
+  specification does not yet allow for (run 06).
+- The sign-off DRC of ASAP7 samples windows of the layout, and LVS traces
+  metal to pins without extracting devices, as the command does for this
+  kit. Paths through the SRAMs rest on their typical-only timing view.
+- Hold at FF keeps 5.9 ps, less than before the hold repair was cut to a
+  5 ps margin (run 09).
 
 ## Building and testing
 
@@ -88,19 +100,23 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model self-tests, the unit benches, the sign-off checks lock,
-design, bench, coverage and mutants, the flow through scan stitch with its
+It runs the model self-tests, the unit benches, the reset testbench with its
+failing cases, the sign-off checks lock, design, bench, coverage and mutants, the flow through scan stitch with its
 closing checks, the early sign-off on the placed layout, the floorplan check
 with its failing case, the equivalence proof of the placed netlist against the
 RTL, and the scan shift and reset checks on the stitched netlist. Other targets:
 
 | Target | What it does |
 |---|---|
-| `make place`, `make final gds` | synthesis to detailed placement; clock tree, routing, filler and GDS |
+| `make place`, `make final gds` | synthesis to detailed placement; clock tree, routing, ECO, filler and GDS |
 | `make signoff` | rebuilds every stage to GDS, runs the sign-off command and the own checks |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC in build/handoff |
 | `make measure`, `make scan-sim`, `make xcheck` | own checks: clock skew and insertion, utilization and SLVT share; scan shift through all chains; no unknown control output after reset |
-| `make test-bench`, `make test-bench-verilator` | the eleven runs of the top-level testbench |
+| `make handoff-check`, `make handoff-check-bad` | own checks of the hand-off views: Liberty against flat timing, LEF against the final DEF, netlist proof and scan shift, SDC on the hand-off netlist; and their bad cases |
+| `make path-classes`, `make hold-buffers`, `make clock-tree-report` | worst path of each timing class at SS and FF in both modes; hold buffers by endpoint class; the clock tree as built |
+| `make test-resets`, `make test-resets-bad` | reset testbench: each reset at its minimum, first accesses, crossings, late synchronizer resolution, random start; its failing cases |
+| `make eco`, `make congestion-picture` | the post-route ECO stage; the nets through the global-route edges over capacity |
+| `make test-bench`, `make test-bench-verilator` | the eleven runs of the top-level testbench, with the bank read check in the simulator runs |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 
 Required tools: the machine's `signoff` command, which is the project's
