@@ -118,6 +118,52 @@ The stall and the digit broadcasts meet at both corners with no exception.
 The stall keeps 262.6 ps of setup at SS and 98.5 ps of hold at FF, and the
 broadcasts 140.1 ps and 45.9 ps.
 
+The worst path of each class and check over both modes and corners, with
+its startpoint and endpoint, is given in the following excerpt of the
+report on the final layout.
+
+::
+
+   whole_block setup 30.7 (func SS): u_sequencer.turn_q$_SDFFE_PP0P_/QN -> u_sequencer.previous0_q[0]$_SDFFE_PP0P_/D
+   whole_block hold 6.0 (func FF): u_mul1.g_slice[3].sum_slice_q[5]$_DFFE_PP_/QN -> u_mul1.g_slice[3].operand_a_slice_q[8]$_DFF_P_/SI
+   stall_gates setup 262.6 (func SS): u_sequencer.compute_enable_q$_SDFF_PP1_/QN -> u_mul0.g_slice[3].u_clock_gate.u_cell/ENA
+   stall_gates hold 98.5 (func FF): u_sequencer.compute_enable_q$_SDFF_PP1_/QN -> u_addsub.g_slice[28].u_slice_gate.u_cell/ENA
+   stall_staging setup 264.5 (func SS): u_sequencer.compute_enable_q$_SDFF_PP1_/QN -> u_operand_stage.g_group[1].u_stage1_gate.u_cell/ENA
+   stall_staging hold 110.1 (func FF): u_sequencer.compute_enable_q$_SDFF_PP1_/QN -> u_operand_stage.g_group[6].u_stage0_gate.u_cell/ENA
+   broadcast_mul0 setup 140.1 (func SS): u_mul0.g_slice[4].g_copy.digit_copy_slice_q[0]$_DFF_P_/QN -> u_mul0.g_slice[3].sum_slice_q[4]$_DFFE_PP_/D
+   broadcast_mul0 hold 45.9 (func FF): u_mul0.digit_low_q[1]$_DFF_P_/QN -> u_mul0.g_slice[0].carry_slice_q[0]$_DFFE_PP_/D
+   broadcast_mul1 setup 145.1 (func SS): u_mul1.g_slice[28].g_copy.quotient_copy_slice_q[1]$_SDFF_PP0_/QN -> u_mul1.g_slice[30].sum_slice_q[6]$_DFFE_PP_/D
+   broadcast_mul1 hold 55.6 (func FF): u_mul1.digit_low_q[1]$_DFF_P_/QN -> u_mul1.g_slice[0].carry_slice_q[0]$_DFFE_PP_/D
+   quotient_mul0 setup 125.7 (func SS): u_mul0.g_slice[0].sum_slice_q[0]$_DFFE_PP_/QN -> u_mul0.g_slice[28].g_copy.quotient_copy_slice_q[1]$_SDFF_PP0_/D
+   quotient_mul0 hold 71.5 (func FF): u_mul0.digit_low_q[0]$_DFF_P_/QN -> u_mul0.g_slice[4].g_copy.quotient_copy_slice_q[0]$_SDFF_PP0_/D
+   quotient_mul1 setup 151.8 (func SS): u_mul1.low_carry_q[0]$_DFF_P_/QN -> u_mul1.g_slice[28].g_copy.quotient_copy_slice_q[1]$_SDFF_PP0_/D
+   quotient_mul1 hold 73.7 (func FF): u_mul1.low_carry_q[1]$_SDFF_PP0_/QN -> u_mul1.g_slice[4].g_copy.quotient_copy_slice_q[0]$_SDFF_PP0_/D
+   sram_west setup 554.5 (func SS): u_bank0_ram2.u_macro/rd_out[20] -> u_memory_arbiter.g_group[2].job_bits[20]$_DFF_P_/D
+   sram_west hold 150.2 (func SS): u_bank1_ram1.u_macro/rd_out[122] -> u_memory_arbiter.g_group[1].compute_bits[122]$_DFF_P_/D
+   sram_east setup 645.7 (func SS): u_bucket_ram0.u_macro/rd_out[3] -> u_memory_arbiter.g_group[0].bucket_bits[3]$_DFF_P_/D
+   sram_east hold 113.6 (func SS): u_bucket_ram2.u_macro/rd_out[121] -> u_memory_arbiter.g_group[2].bucket_bits[121]$_DFF_P_/D
+   inverter_decision setup 133.6 (func SS): u_inverter.keep_x2$_SDFF_PP1_/QN -> u_inverter.g_slice[23].minus_x2_bits[11]$_DFF_P_/D
+   inverter_decision hold 53.3 (func FF): u_inverter.apply_v_reduce$_SDFF_PP0_/QN -> u_inverter.g_slice[0].minus_v_bits[1]$_DFF_P_/D
+   pt_in setup 65.3 (func SS): pt_valid -> u_point_port.data_q[6]$_DFFE_PP_/D
+   pt_in hold 10.4 (func FF): pt_data[27] -> u_point_port.data_q[27]$_DFFE_PP_/D
+   pt_out setup 163.3 (func SS): u_reset_sync.u_sync.u_second/QN -> pt_ready
+   pt_out hold 57.1 (func FF): u_point_port.ready_q$_SDFF_PP0_/QN -> pt_ready
+   bk_in setup 135.0 (func SS): bk_ready -> u_bucket_port.head_q[9]$_DFFE_PP_/D
+   bk_in hold 19.6 (func FF): bk_ready -> u_bucket_port.head_q[44]$_DFFE_PP_/D
+   bk_out setup 147.3 (func SS): u_bucket_port.head_valid_q$_SDFF_PP0_/QN -> bk_valid
+   bk_out hold 38.1 (func FF): u_bucket_port.head_q[56]$_DFFE_PP_/QN -> bk_data[56]
+   ring_in setup 4935.1 (func SS): ring_in_data[18] -> u_ring_node.out_data[15]$_DFF_P_/D
+   ring_in hold 41.2 (func FF): ring_in_data[15] -> u_ring_node.out_data[15]$_DFF_P_/D
+   ring_out setup 5568.1 (func SS): u_ring_node.out_data[28]$_DFF_P_/QN -> ring_out_data[28]
+   ring_out hold 125.7 (func FF): u_ring_node.out_data[5]$_DFF_P_/QN -> ring_out_data[5]
+   scan_in setup 204.6 (func SS): scan_in[6] -> u_filter.g_slot[11].entry1_q[1]$_DFF_P_/SI
+   scan_in hold 23.9 (func FF): scan_in[0] -> u_filter.g_slot[16].entry1_q[2]$_DFF_P_/SI
+   scan_out setup 167.3 (func SS): u_mul0.g_slice[7].operand_b_slice_q[7]$_DFFE_PP_/QN -> scan_out[4]
+   scan_out hold 53.9 (func FF): u_mul1.g_slice[8].carry_slice_q[0]$_DFFE_PP_/QN -> scan_out[6]
+   sync_first setup 178.5 (func SS): rst_n -> u_reset_sync.u_sync.u_first/D
+   command_payload setup 802.5 (func SS): u_ring_node.u_command.held_flush$_DFFE_PP_/QN -> u_ring_node.u_command.command_flush$_SDFFE_PP0P_/D
+   snapshot_payload setup 309.4 (func SS): u_ring_node.u_snapshot.buffer_zero[135]$_DFFE_PP_/QN -> u_ring_node.out_data[15]$_DFF_P_/D
+
 3 Limiting class
 ================
 
