@@ -14,3 +14,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 11_eco_stage,345e682,2,eco,,,,,,,,,ECO stage on copies: clean layout copied through; made misses -82.7/-2.5 ps repaired to +4.0/+11.4 ps with no router violation; on 590d350 in make it changed nothing
 12_congestion,590d350,2,global_route,84544,,,,,,6,0,overflow in one bundle of point write data beside the bank write-data logic; density band kept; reserve 0.25 on every layer
 13_closure_signoff,b437dfd,2,signoff,84544,12032.2,56.6,37.8,0,5.9,6,0,whole sign-off PASS (28 checks) on the layout of 590d350 with the die area goal; figures recorded
+14_release,f43ad1c,2,release,84544,12032.2,56.6,37.8,0,5.9,6,0,fresh clone: make signoff PASS (29 checks with record) and own checks pass; --release PASS; CI passed in a fresh clone in 10.5 min

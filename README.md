@@ -44,6 +44,15 @@ another run of [runs/](runs/).
 | Scan | full, eight chains | 12,759 scan flops in 8 chains, shift simulation passes | make scan-sim |
 | Power at SS on the workload | | 74.6 mW (2.18 mW leakage) | sign-off power |
 
+## Release
+
+Release 1.0 is commit f43ad1c. In a fresh clone with an empty build folder,
+`make signoff` rebuilt every stage to GDS and the hand-off views, the whole
+sign-off ended in SIGNOFF PASS (29 checks, the record check matching run
+13) and the own checks passed; `signoff run signoff/bucket_engine.toml
+--release` then passed as well (run 14). The figures of the table above come
+from that layout.
+
 ## Status
 
 RTL freeze is declared at commit d26d3bb, with the outline of its first full
