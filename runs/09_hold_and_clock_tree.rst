@@ -208,8 +208,9 @@ the pin. The structure chosen for the 4:1 outline puts a root buffer
 builder, which then builds two halves north and south below it
 (flow/cts.tcl). After legalization and repair the root stands at (58.6,
 249.2) um. It was judged at the clock tree stage against the same flow
-without it, and it was kept, because every figure improved or held, as
-the following table shows (layout tool's own reports on the final stage,
+without it, and it was kept. The hold buffers, the spread over all sinks
+and the setup slack improved, and the spread over the flops alone widened
+by 1.9 ps, as the following table shows (layout tool's own reports on the final stage,
 extracted wires, in ps).
 
 ============================================ ============ =============
