@@ -2,13 +2,15 @@
 # =============================================================================
 # eqcheck.sh : scan-inserted layout netlist proved against the RTL
 # =============================================================================
-# eqcheck.sh FLOW_DIR STAGE [NETLIST WORK_DIR], from the root of the checkout
+# eqcheck.sh FLOW_DIR STAGE [NETLIST WORK_DIR], from the root of the checkout.
+# EQ_RTL_DIR names another RTL folder, such as the patched copy of an ECO.
 set -euo pipefail
 
 flow_dir=$1
 stage=$2
 netlist=${3:-$flow_dir/$stage.v}
 top=bucket_engine
+rtl_dir=${EQ_RTL_DIR:-rtl}
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 threads=${EQ_THREADS:-8}
 
@@ -45,8 +47,8 @@ lib_words=()
 for lib in "${libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
-gatesyn ref --top $top "${lib_words[@]}" --remove-port scan_out -I rtl \
-    -o "$work/in/reference.v" --findings "$work/in/reference.found" rtl/*.v
+gatesyn ref --top $top "${lib_words[@]}" --remove-port scan_out -I "$rtl_dir" \
+    -o "$work/in/reference.v" --findings "$work/in/reference.found" "$rtl_dir"/*.v
 
 python3 tools/drop_ports.py "$netlist" "$work/in/netlist.v" $top scan_out
 cp -r "$flow_dir/synth/stages" "$work/in/stages"
