@@ -69,8 +69,9 @@ run that covers it.
        a compute reset had no outcome.
      - medium
      - The snapshot crosses continuously and a read returns a value at most
-       four ring cycles old. A response carries a status, and compute
-       registers are refused during a compute reset.
+       six ring cycles old (four when every synchronizer settles in one
+       cycle). A response carries a status, and compute registers are
+       refused during a compute reset.
      - Ring unit bench (make test-unit-ring_node) and the bench runs ring,
        reset_compute, reset_ring and reset_both.
    * - DR-6

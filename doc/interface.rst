@@ -76,15 +76,27 @@ six 64-bit words, least significant first.
 ===== ================================================================
 Beat  Contents
 ===== ================================================================
-0     bits 6:0 bucket index, bits 63:7 reserved (ignored, send 0)
+0     bits 6:0 bucket index, bit 7 infinity flag, bits 63:8 reserved
+      (ignored, send 0)
 1-6   x, words 0 to 5
 7-12  y, words 0 to 5
 ===== ================================================================
 
-A record whose x or y is not below p is dropped after its last beat and
-counted in DROPS. No reduced result could be formed from it. Apart from
-the hold of its last beat (section 3.3), a dropped record leaves no other
-trace.
+A record with the infinity flag set carries the point at infinity. It is
+taken like any other record, at the same rate and under the same rules for
+pt_ready, and is then discarded. It changes no bucket, batch, deferral or
+counter and takes no decision of the collision filter. It is not counted in
+DROPS, even when its x or y is not below p.
+
+A record with the flag clear whose x or y is not below p is dropped after
+its last beat and counted in DROPS. No reduced result could be formed from
+it. Apart from the hold of its last beat (section 3.3), a dropped record or
+a record at infinity leaves no other trace.
+
+Release 1.0 has no infinity flag. It ignores bits 63:7 of beat 0, so a
+record with bit 7 set is added into its bucket as an ordinary point (x, y).
+The point at infinity cannot be encoded there, and any (x, y) sent in its
+place corrupts the bucket.
 
 3.3 When pt_ready is low
 ------------------------
@@ -105,6 +117,9 @@ pt_ready is 0 in the following cases, and 1 otherwise.
   beat of the flush has been taken (section 6).
 * The fill path is still writing the previous point into its memories. This
   lasts at most four cycles after a last beat.
+
+These rules apply to every record, including one that is dropped or at
+infinity, although such a record takes no entry.
 
 4 Bucket output
 ===============
@@ -163,7 +178,7 @@ point has arrived, the filter takes one of three decisions, in this order.
    limit and sets the bucket's in-batch flag for the open bank.
 
 The filter decides when the last beat of the record is taken, from the flags
-at that moment. A dropped record takes no decision.
+at that moment. A dropped record and a record at infinity take no decision.
 
 A pair entry whose bucket is found empty when the forward pass of its batch
 reaches it becomes a store instead. This happens when an exception of the
@@ -250,6 +265,20 @@ LIMIT written mid-batch                       No batch that holds an entry chang
                                               limit applies from the next batch to fill.
 Compute reset mid-record or mid-batch         Everything in the compute logic is lost
                                               (section 8). The record is not entered.
+Point at infinity into a bucket with an entry Discarded, not deferred. DEFERRALS does not
+in the open batch                             change.
+Point at infinity as the record that would    Its last beat is held as for any record
+close the open batch                          (section 3.3), then taken and discarded. It
+                                              takes no entry, and the batch stays open.
+Point at infinity during the deferral copy    The copy goes first, and the record's beats
+                                              wait with pt_ready low. The record is then
+                                              discarded and meets no copied entry.
+Flush written while a point at infinity is    The record completes and is discarded, not
+mid-record                                    entered. pt_ready then stays low until the
+                                              flush has ended.
+Compute reset while a point at infinity is    The partial record is lost like any other
+mid-record                                    (section 8.1). The first beat after the reset
+                                              is beat 0 of a new record.
 Two ring commands in successive ring cycles   The second is refused as busy while the first
                                               is still crossing, and must be sent again.
 ============================================= ================================================
@@ -315,7 +344,10 @@ A FLUSH write with bit 0 clear is done and has no effect.
 
 The registers are listed in the following table. The compute registers are
 all but STATUS and DIGITS. A counter read returns a snapshot of the compute
-logic that is at most four ring cycles old.
+logic that is at most six ring cycles old. A snapshot takes up to two ring
+cycles to reach the ring side and is replaced two ring cycles after it
+arrives, and a late synchronizer of the handshake (section 8) can add one
+ring cycle to each, as run 06 saw with three ring cycles between renewals.
 
 ======= =============== ====== ======== =================================================
 Address Name            Access Reset    Function
@@ -331,18 +363,20 @@ Address Name            Access Reset    Function
 0x0B    DEFERRALS_HI    R      0        bits 31:16 of the last low half read
 0x0C    EXCEPTIONS_LO   R      0        pairs that left as exceptions, bits 15:0
 0x0D    EXCEPTIONS_HI   R      0        bits 31:16 of the last low half read
-0x0E    DROPS_LO        R      0        records dropped at the point port, bits 15:0
+0x0E    DROPS_LO        R      0        records dropped out of range, bits 15:0
 0x0F    DROPS_HI        R      0        bits 31:16 of the last low half read
 ======= =============== ====== ======== =================================================
 
 A read of a low half also takes the high half of the same counter from the
 same snapshot into a holding register, which any high half read returns. Read
 the low half first. A read of LIMIT returns the value that will apply to the
-next batch to fill, taken from the snapshot, so a read in the first four
+next batch to fill, taken from the snapshot, so a read in the first six
 ring cycles after a write may return the old value. A write to LIMIT or FLUSH
 crosses into the compute clock by a request and acknowledge handshake that
 stays busy for about six ring cycles, during which further LIMIT and FLUSH
-writes are refused as busy. Counters wrap at 2^32.
+writes are refused as busy. Counters wrap at 2^32. A record at infinity
+changes none of the four counters (section 3.2), and DROPS does not count it
+even when its x or y is not below p.
 
 8 Resets
 ========
@@ -389,3 +423,17 @@ left is carried out once. The counter holding register is cleared.
 Both resets together, or overlapping in any order, leave the block as after
 power-up. Every register named in section 7 reads its reset value once both
 resets have ended and STATUS bit 0 reads 0.
+
+9 Revisions
+===========
+
+The releases of the block are listed in the following table.
+
+======= ======================================================================
+Release Change
+======= ======================================================================
+1.0     first release
+1.1     bit 7 of beat 0 flags a point at infinity (section 3.2). The counter
+        snapshot age is corrected to six ring cycles, with no change of logic,
+        and this bound holds for release 1.0 as well (section 7.2).
+======= ======================================================================

@@ -314,16 +314,37 @@ typical only.
 10 Size
 =======
 
-The planned size is about 50,000 cells at d = 4: 21,000 in the two
-multipliers, 9,500 in the inverter, 3,800 in the adder-subtractor, 3,000 in
-the staging registers, 3,000 in the filter, sequencer, ports and ring, and
-about 11,000 flops. The first synthesis counts the cells, and DIGIT_BITS is
-then set to the allowed value nearest 50,000. The locked cell limit of
-100,000 is a ceiling against a runaway netlist.
+The planned size is about 84,000 cells at d = 2. The first estimate, about
+50,000 cells at d = 4, was below the synthesized size of every unit. The
+first synthesis of the full top (run 01) put the inverter and the
+adder-subtractor at 1.9 and 1.7 times their estimates, the multipliers at
+1.3 times and the control, staging and ports at 3.6 times. The plan is
+therefore taken from that synthesis unit by unit, as the following table
+shows. At d = 2 each multiplier takes its trial size of 12,056 cells
+(run 01), and the other units keep their counts.
+
+=========================== =========== ================= =========
+Unit                        Estimate    First synthesis   Plan
+                            d = 4       d = 4             d = 2
+=========================== =========== ================= =========
+Multipliers (two)           21,000      27,264            24,112
+Inverter                    9,500       18,004            18,004
+Adder-subtractor            3,800       6,588             6,588
+Control, staging and ports  6,000       21,486            21,486
+Flops                       11,000      --                --
+Rest of the top             --          13,936            13,936
+Total                       51,300      87,278            84,126
+=========================== =========== ================= =========
+
+DIGIT_BITS is set to the allowed value nearest 50,000 cells, which is d = 2,
+the smallest allowed width. No allowed width brings the block near the first
+estimate. The locked cell limit of 100,000 is a ceiling against a runaway
+netlist.
 
 The measured sizes are given in the following table (runs 01, 02 and 04).
-Each unit came out near twice its planned size, so d = 2, the smallest
-allowed width, was taken, and the block stays about half over the plan.
+The plan counts synthesized cells. The flow synthesis, which also uses LVT
+and SLVT cells, is within it, and the routed block adds buffers, the clock
+tree and taps.
 
 ======================= ============= ==================================
 Netlist                 Cells         Note
