@@ -140,3 +140,38 @@ run that covers it.
      - Bench run reset_both, asserting each reset at five phases of a clk
        cycle and checking that pt_ready, bk_valid and ring_out_valid change
        only at rising edges. Sign-off crossings check of the reset scheme.
+   * - ECO1-1
+     - The release 1.1 ECO keeps placement and the clock tree, but the flag
+       register is an added clock sink and the replaced gates are removed
+       start cells, so the frozen check fails on clock_tree and placement.
+     - high
+     - Only the flag register and the two replaced gates are listed under
+       frozen.except, each with its reason. Every other start cell keeps its
+       place, and the tree gains exactly one sink.
+     - The ECO's whole sign-off run (run 16), whose frozen check passed
+       with 7 cells added, 2 removed, 0 resized, 0 moved and 17 nets
+       rerouted against the bounds of 12, 2, 0 and 20.
+   * - ECO1-2
+     - Linking the flag into a chain of 1,814 flops makes it 1,815 and flips
+       its inversion (QN-only scan flops), so a scan shift on the 1.0 chain
+       summary fails on about half the bits. A link into chain 7 would put
+       a clk flop on the ring_clk chain.
+     - medium
+     - The flag goes into the nearest of chains 0 to 6 (chain 0). The ECO
+       writes its own chain summary, which the scan shift simulation and
+       the integration notes use.
+     - make eco1-scan-sim through all eight chains of the ECO netlist (0
+       mismatches), make eco1-scan-sim-bad (chain 0 fails on 959 of 1,879
+       bits with the 1.0 summary, the other chains pass), and the floorplan
+       and scan check on the ECO layout (make eco1-check-floorplan, run 15).
+   * - ECO1-3
+     - The 1.0 drops run sends records with bits 63:7 of beat 0 set and
+       expects their sums back, so a 1.1 testbench on the 1.0 cases fails,
+       and regenerating the cases in place breaks the 1.0 testbench.
+     - medium
+     - The patched generator writes tests/cases/eco1, sets only bits 63:8 as
+       reserved and adds the infinity run. The 1.0 cases stay as committed.
+     - make ci runs the 1.0 testbench on the 1.0 RTL (signoff-ci) and the
+       1.1 testbench on the patched RTL (eco1-ci), and make eco1-bench-on-1.0
+       requires the infinity run to fail on the 1.0 RTL at its first record
+       at infinity (DROPS reads 1, expected 0).
