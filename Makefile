@@ -360,8 +360,10 @@ ECO1_VARS = FINAL_DIR=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_CHEC
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO1_VARS)
 
+# The proof takes the stages of the patched synthesis as hints. With those of
+# 1.0 it had not ended after 25 minutes, and with these it took four.
 eco1-handoff-check: eco1-src
-	EQ_RTL_DIR=$(ECO1_SRC)/rtl $(MAKE) --no-print-directory handoff-check $(ECO1_VARS)
+	EQ_RTL_DIR=$(ECO1_SRC)/rtl $(MAKE) --no-print-directory handoff-check $(ECO1_VARS) FLOW_DIR=$(ECO1_DIR)
 
 # The ECO changes no pin and no blockage, so its abstract is the 1.0 one.
 eco1-lef-equal:
@@ -406,7 +408,11 @@ eco1-path-classes:
 eco1-measure:
 	$(MAKE) --no-print-directory measure $(ECO1_VARS)
 
-eco1-xcheck:
+ECO1_RTL_SIM = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))') \
+               tb/fakeram_256x128.v $(wildcard tb/cells/*.v) +incdir+$(ECO1_SRC)/rtl
+
+eco1-xcheck: eco1-src
+	$(MAKE) --no-print-directory xcheck-rtl $(ECO1_VARS) RTL_SIM_FILES="$(ECO1_RTL_SIM)"
 	$(MAKE) --no-print-directory xcheck-netlist $(ECO1_VARS) XCHECK_NETLIST=$(ECO1_FINAL)/bucket_engine.v
 
 # Every check runs even after one fails, so that one run shows every miss.
