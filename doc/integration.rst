@@ -392,8 +392,10 @@ The following limits apply to the figures and views above.
 * The kit has one set of RC rules, so the two parasitic files differ only in
   their corner.
 * No test patterns were generated, and fault coverage is not known.
-* The size is about half over the planned 50,000 cells (84,544 placed cells
-  at the smallest allowed digit width).
+* The block has 84,544 placed cells in release 1.0 and 84,549 in release
+  1.1, at the smallest allowed digit width. The first estimate of 50,000
+  cells was below every unit's synthesized size, and the plan now gives
+  about 84,000.
 * Global routing ends with six gcell edges over the layer reserve by one
   track each, which detailed routing clears with no violation (run 12).
 * Five mutants survive the sign-off draw of mutants, each for a written reason,
@@ -418,3 +420,68 @@ names set to the new runs:
    python3 scripts/integration_tables.py \
        --layout-run "the layout of commit 590d350" \
        --signoff-run "the whole sign-off run on commit b437dfd (run 13)"
+
+The scan chain table of section 10.2 is printed from the ECO layout with
+``--def build/eco1/final/bucket_engine.def --chains build/eco1/eco1.chains
+--report build/signoff/bucket_engine_eco1/report.json --instances
+build/signoff/bucket_engine_eco1/power/instances.tsv`` added.
+
+10 Changes in release 1.1
+=========================
+
+Release 1.1 is an ECO on the routed layout of release 1.0. Bit 7 of beat 0
+of a point record now flags the point at infinity, which the block takes at
+the usual rate and discards without a count (interface specification,
+section 3.2). Release 1.0 adds such a record into its bucket as a point.
+Sources of points that can hold the identity must set the flag with release
+1.1 and must not send such records to release 1.0.
+
+10.1 Unchanged
+--------------
+
+Ports, pins, outline, power grid, clocks and budgets are those of release
+1.0. The abstract written from the ECO layout equals the 1.0 abstract line
+for line (make eco1-lef-equal). The pin, join, supply pin, power and clock
+arrival tables of sections 2 to 5, printed again from the ECO layout and the
+whole sign-off run of release 1.1 (run 16), are the same as for release 1.0.
+The ECO adds seven cells and removes two, beside the point port logic at
+about (28, 285) um, and moves no other cell.
+
+10.2 Scan chains
+----------------
+
+The flag register is a scan flop on chain 0, which is one flop longer and
+now inverts from scan_in[0] to scan_out[0]. Test patterns and a chain joined
+through several engines must take the 1.1 parity of chain 0.
+
+.. Printed by scripts/integration_tables.py (scan chains)
+
+The scan chains of the release 1.1 ECO layout of commit d71cb9b are given in
+the following table, traced from scan_in to scan_out through the routed nets.
+
+===== ======== ===== ========== =========== ================== =================
+Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
+===== ======== ===== ========== =========== ================== =================
+0     clk      1,815 scan_in[0] scan_out[0] 0                  inverting
+1     clk      1,814 scan_in[1] scan_out[1] 0                  non-inverting
+2     clk      1,814 scan_in[2] scan_out[2] 0                  non-inverting
+3     clk      1,814 scan_in[3] scan_out[3] 0                  non-inverting
+4     clk      1,814 scan_in[4] scan_out[4] 0                  non-inverting
+5     clk      1,814 scan_in[5] scan_out[5] 0                  non-inverting
+6     clk      1,814 scan_in[6] scan_out[6] 0                  non-inverting
+7     ring_clk 61    scan_in[7] scan_out[7] 0                  inverting
+===== ======== ===== ========== =========== ================== =================
+
+The scan shift simulation passes on all eight chains of the 1.1 netlist with
+the ECO's chain summary (make eco1-scan-sim), and fails on chain 0 alone with
+the 1.0 summary (make eco1-scan-sim-bad).
+
+10.3 Views
+----------
+
+make eco1-handoff writes the views of section 7 into build/eco1/handoff from
+the ECO layout, with the same file names and the same sessions. The GDS,
+netlist, Liberty at SS and FF, SPEF and SDC replace those of release 1.0, and
+the LEF is equal to it. make eco1-handoff-check runs the checks of section 7
+on them, with the netlist proved against the patched RTL.
+

@@ -15,3 +15,5 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 12_congestion,590d350,2,global_route,84544,,,,,,6,0,overflow in one bundle of point write data beside the bank write-data logic; density band kept; reserve 0.25 on every layer
 13_closure_signoff,b437dfd,2,signoff,84544,12032.2,56.6,37.8,0,5.9,6,0,whole sign-off PASS (28 checks) on the layout of 590d350 with the die area goal; figures recorded
 14_release,f43ad1c,2,release,84544,12032.2,56.6,37.8,0,5.9,6,0,fresh clone: make signoff PASS (29 checks with record) and own checks pass; --release PASS; CI passed in a fresh clone in 10.5 min
+15_eco1_layout,d71cb9b,2,eco1,84549,12033.1,56.6,30.7,0,6.0,,0,release 1.1 ECO on the routed 1.0 database: 7 cells added and 2 removed; 1 rewired; none moved; 11 nets rerouted and 5 new; no repair; chain 0 at 1815 flops
+16_eco1_signoff,d71cb9b,2,signoff,84549,12033.1,56.6,37.8,0,5.9,6,0,whole sign-off of bucket_engine_eco1 PASS (29 checks) with frozen and goals; figures recorded; own checks of the ECO layout pass

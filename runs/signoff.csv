@@ -15,3 +15,19 @@ bucket_engine,setup_slack_ns,0.03783
 bucket_engine,synth_cells,73021
 bucket_engine,timed_endpoints,54346
 bucket_engine,wire_length_um,721396
+bucket_engine_eco1,batch_latencies,208.045
+bucket_engine_eco1,bench_batch_cycles,41609
+bucket_engine_eco1,bench_digit_bits,2
+bucket_engine_eco1,cell_area_um2,12033.1
+bucket_engine_eco1,core_area_um2,43830.7
+bucket_engine_eco1,die_area_um2,46111.5
+bucket_engine_eco1,excepted_endpoints,2928
+bucket_engine_eco1,exceptions,10
+bucket_engine_eco1,hold_slack_ns,0.00585
+bucket_engine_eco1,max_delays_ns,11
+bucket_engine_eco1,period_ns,1
+bucket_engine_eco1,power_mw,74.6315
+bucket_engine_eco1,setup_slack_ns,0.03783
+bucket_engine_eco1,synth_cells,73514
+bucket_engine_eco1,timed_endpoints,54350
+bucket_engine_eco1,wire_length_um,721454
