@@ -355,7 +355,7 @@ eco1-bench-on-1.0: eco1-src
 ECO1_VARS = FINAL_DIR=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_CHECK_DIR=$(ECO1_DIR)/handoff_checks \
             CHECKS_DIR=$(ECO1_DIR)/checks SCAN_CHAINS=$(ECO1_DIR)/eco1.chains
 
-.PHONY: eco1-handoff eco1-handoff-check eco1-lef-equal eco1-scan-sim eco1-scan-sim-bad eco1-check-floorplan eco1-path-classes eco1-measure eco1-xcheck eco1-checks
+.PHONY: eco1-handoff eco1-handoff-check eco1-lef-equal eco1-scan-sim eco1-scan-sim-bad eco1-check-floorplan eco1-path-classes eco1-report eco1-measure eco1-xcheck eco1-checks
 
 eco1-handoff:
 	$(MAKE) --no-print-directory handoff $(ECO1_VARS)
@@ -405,6 +405,15 @@ eco1-check-floorplan:
 eco1-path-classes:
 	$(MAKE) --no-print-directory path-classes $(ECO1_VARS)
 
+# The ECO's change report with the worst slack of each path class in both
+# modes at SS and FF, on the 1.0 database that it starts from and after it
+eco1-report: eco1-path-classes
+	$(MAKE) --no-print-directory path-classes FINAL_DB=$(FLOW_DIR)/11_eco.odb \
+		PATH_CLASSES_DIR=$(ECO1_DIR)/timing_before PATH_CLASSES_TABLE=$(ECO1_DIR)/timing_before.txt
+	$(PYTHON) scripts/eco1_report.py $(ECO1_DIR)/eco1.changes $(ECO1_DIR)/timing_before.txt \
+		$(ECO1_DIR)/checks/path_classes.txt > $(ECO1_DIR)/eco1.report
+	@sed -n '/^Worst slack by path class/,/^  mode shift/p' $(ECO1_DIR)/eco1.report | head -8
+
 eco1-measure:
 	$(MAKE) --no-print-directory measure $(ECO1_VARS)
 
@@ -419,7 +428,7 @@ eco1-xcheck: eco1-src
 eco1-checks:
 	@failed=""; \
 	for target in eco1-handoff eco1-handoff-check eco1-lef-equal eco1-scan-sim eco1-scan-sim-bad eco1-check-floorplan \
-		eco1-path-classes eco1-measure eco1-xcheck; do \
+		eco1-report eco1-measure eco1-xcheck; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi; \

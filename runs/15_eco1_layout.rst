@@ -69,8 +69,23 @@ Hold at FF      6.0        6.0
 Slew, cap, fan  0          0
 =============== ========== ==========
 
-``make eco1-path-classes`` then timed the ECO layout in both modes and at
-both corners. Against run 10, the classes inside the block moved by no more
+``make eco1-report`` then timed the routed 1.0 database that the ECO starts
+from and the ECO layout in both modes and at both corners, with the
+sessions of ``make path-classes``, and wrote build/eco1/eco1.report: the
+change report followed by the worst slack of each class before and after.
+Its script stops on a missing table or a slack that is not a number, which a
+table with the slack 'x' showed once. These lines come from it:
+
+::
+
+   mode func
+   class                         setup SS            setup FF             hold FF             hold SS
+   whole_block            30.7 / 30.7        251.6 / 251.2         6.0 / 6.0          21.3 / 21.3
+   pt_in                  65.3 / 63.8        251.6 / 251.2        10.4 / 10.0         33.6 / 32.1
+   mode shift
+   whole_block          1400.5 / 1399.0     1669.1 / 1668.7        6.0 / 6.0          21.3 / 21.3
+
+Against the 1.0 layout, the classes inside the block moved by no more
 than 0.4 ps. The classes at the ports and the synchronizers moved by 1.5 ps
 at SS and 0.4 ps at FF, with one exception: hold at SS into pt_ready fell by
 10.3 ps on the same path (ready_q to pt_ready), whose cells and nets the ECO

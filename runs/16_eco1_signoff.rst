@@ -116,7 +116,7 @@ eco1-lef-equal       the ECO's LEF equals release 1.0's
 eco1-scan-sim        8 chains, chain 0 at 1,815 flops, 0 mismatches
 eco1-scan-sim-bad    chain 0 fails on the 1.0 chain summary, the others pass
 eco1-check-floorplan floorplan and scan checks passed on the ECO layout
-eco1-path-classes    every class has a path, table in run 15
+eco1-report          every class has a path before and after, table in run 15
 eco1-measure         SLVT 9.6% (8,141 cells), clk insertion 193.7 to
                      284.1 ps at SS
 eco1-xcheck          no unknown control output after reset, patched RTL and

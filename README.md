@@ -35,7 +35,7 @@ layout, unless the last column names another run of [runs/](runs/). Release
 | Hold at FF, 10 ps uncertainty | >= 0 | +5.9 ps (+21.4 ps at SS) | sign-off slack |
 | Ring clock, scan shift | 100 MHz | met (+1,396 ps in shift) | sign-off slack |
 | Port budgets | 500 ps west, 450 ps east, 4 ns ring | met, from the mean clock arrival (251 ps at SS) | sign-off sdc, clocks, slack |
-| Stall and digit broadcasts | no exception | none covers them; stall +262.6 ps setup at SS and +98.5 ps hold at FF, broadcasts +140.1 and +45.9 ps | make eco1-path-classes, run 15 |
+| Stall and digit broadcasts | no exception | none covers them; stall +262.6 ps setup at SS and +98.5 ps hold at FF, broadcasts +140.1 and +45.9 ps | make eco1-report, run 15 |
 | Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | sign-off goals |
 | Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | mont_mul unit bench |
 | Size | about 84,000 cells at d = 2, corrected from the first estimate of 50,000 (ceiling 100,000) | 73,514 synthesized from the 1.1 RTL, 84,549 placed | plan section 10, sign-off size, placement |
@@ -152,7 +152,7 @@ RTL, and the scan shift and reset checks on the stitched netlist. Other targets:
 | `make signoff` | rebuilds every stage to GDS and the release 1.1 ECO, runs the sign-off command on both levels and the own checks of both |
 | `make eco1` | patched sources in build/eco1/src, their synthesis, the layout ECO on the routed 1.0 database, and its GDS |
 | `make eco1-bench`, `make eco1-bench-on-1.0` | the twelve runs of the 1.1 testbench on the patched RTL; its infinity run on the 1.0 RTL, which must fail |
-| `make eco1-checks` | own checks of the ECO layout: views and their checks, LEF equal to 1.0's, scan shift with the ECO's chain summary and its failing case, floorplan and scan check, path classes, figures, four-state |
+| `make eco1-checks` | own checks of the ECO layout: views and their checks, LEF equal to 1.0's, scan shift with the ECO's chain summary and its failing case, floorplan and scan check, the change report with path classes before and after, figures, four-state |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC in build/handoff |
 | `make measure`, `make scan-sim`, `make xcheck` | own checks: clock skew and insertion, utilization and SLVT share; scan shift through all chains; no unknown control output after reset |
 | `make handoff-check`, `make handoff-check-bad` | own checks of the hand-off views: Liberty against flat timing, LEF against the final DEF, netlist proof and scan shift, SDC on the hand-off netlist; and their bad cases |
