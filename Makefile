@@ -111,8 +111,33 @@ ci: model-test test-units test-resets test-resets-bad signoff-ci eco1-ci flow-ci
 # Hand-off views and sign-off
 # =============================================================================
 
+# The hand-off views and the layout checks are those of the current release,
+# 1.1, whose layout is the ECO's. RELEASE_1_0 points them at release 1.0,
+# with folders of its own.
+FINAL_DB        ?= $(BUILD)/eco1/final/bucket_engine.odb
+FINAL_GDS       ?= $(BUILD)/eco1/final/bucket_engine.gds
+FINAL_NETLIST   ?= $(BUILD)/eco1/final/bucket_engine.v
+FINAL_DEF       ?= $(BUILD)/eco1/final/bucket_engine.def
+SCAN_CHAINS     ?= $(BUILD)/eco1/eco1.chains
+PROOF_RTL_DIR   ?= $(BUILD)/eco1/src/rtl
+PROOF_HINTS_DIR ?= $(BUILD)/eco1
+CHECK_DESIGN    ?= eco/eco1/design.json
+
+RELEASE_1_0 = FINAL_DB=$(FLOW_DIR)/final/bucket_engine.odb FINAL_GDS=$(FLOW_DIR)/final/bucket_engine.gds \
+              FINAL_NETLIST=$(FLOW_DIR)/final/bucket_engine.v FINAL_DEF=$(FLOW_DIR)/final/bucket_engine.def \
+              SCAN_CHAINS=$(FLOW_DIR)/7_scan_stitch.chains PROOF_RTL_DIR=rtl PROOF_HINTS_DIR=$(FLOW_DIR) \
+              CHECK_DESIGN=design.json HANDOFF_DIR=$(BUILD)/handoff-1.0 \
+              HANDOFF_CHECK_DIR=$(BUILD)/handoff_checks-1.0 CHECKS_DIR=$(BUILD)/checks-1.0
+
 include tools/handoff.mk
 include tools/checks.mk
+
+# The netlist proof and the four-state run take the release's RTL. The proof
+# takes its synthesis stages as hints: with those of 1.0, the proof of the
+# 1.1 netlist had not ended after 25 minutes, and with its own it took four.
+NETLIST_PROOF = EQ_THREADS=$(CHECK_THREADS) EQ_RTL_DIR=$(PROOF_RTL_DIR) timeout 4000 tools/eqcheck.sh $(PROOF_HINTS_DIR)
+RTL_SIM_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))') \
+                tb/fakeram_256x128.v $(wildcard tb/cells/*.v) +incdir+$(PROOF_RTL_DIR)
 
 .PHONY: signoff
 
@@ -134,8 +159,10 @@ signoff:
 	wait $$first || failed="$$failed sign-off"; \
 	wait $$second || failed="$$failed sign-off-eco1"; \
 	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/bucket_engine.log $(BUILD)/signoff/bucket_engine_eco1.log; \
-	for target in handoff handoff-check measure path-classes scan-sim xcheck checks-bad handoff-check-bad \
-		eco1-bench eco1-bench-on-1.0 eco1-checks; do \
+	for target in handoff handoff-check measure path-classes scan-sim xcheck; do \
+		$(MAKE) $$target $(RELEASE_1_0) || failed="$$failed $$target-1.0"; \
+	done; \
+	for target in eco1-bench eco1-bench-on-1.0 eco1-checks checks-bad handoff-check-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -145,8 +172,8 @@ signoff:
 .PHONY: checks-ci
 
 checks-ci: flow-ci
-	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(FLOW_DIR)/7_scan_stitch.v
-	$(MAKE) xcheck-rtl measure-bad xcheck-bad
+	$(MAKE) scan-sim scan-sim-bad $(RELEASE_1_0) SCAN_NETLIST=$(FLOW_DIR)/7_scan_stitch.v
+	$(MAKE) xcheck-rtl measure-bad xcheck-bad $(RELEASE_1_0)
 
 # Small layout picture of the README, from the final layout
 .PHONY: picture
@@ -348,42 +375,28 @@ eco1-bench-on-1.0: eco1-src
 	@echo "eco1-bench-on-1.0: the infinity run failed on the 1.0 RTL as expected"
 
 # -----------------------------------------------------------------------------
-# Hand-off views and own checks of the ECO layout
+# Own checks of the ECO layout
 # -----------------------------------------------------------------------------
-# The 1.0 targets run on the ECO's folders. The netlist proof takes the
-# patched RTL, and scan shift the ECO's chain summary.
-ECO1_VARS = FINAL_DIR=$(ECO1_FINAL) HANDOFF_DIR=$(ECO1_DIR)/handoff HANDOFF_CHECK_DIR=$(ECO1_DIR)/handoff_checks \
-            CHECKS_DIR=$(ECO1_DIR)/checks SCAN_CHAINS=$(ECO1_DIR)/eco1.chains
-
-.PHONY: eco1-handoff eco1-handoff-check eco1-lef-equal eco1-scan-sim eco1-scan-sim-bad eco1-check-floorplan eco1-path-classes eco1-report eco1-measure eco1-xcheck eco1-checks
-
-eco1-handoff:
-	$(MAKE) --no-print-directory handoff $(ECO1_VARS)
-
-# The proof takes the stages of the patched synthesis as hints. With those of
-# 1.0 it had not ended after 25 minutes, and with these it took four.
-eco1-handoff-check: eco1-src
-	EQ_RTL_DIR=$(ECO1_SRC)/rtl $(MAKE) --no-print-directory handoff-check $(ECO1_VARS) FLOW_DIR=$(ECO1_DIR)
+# handoff, handoff-check, scan-sim, path-classes, measure and xcheck run on
+# release 1.1 by default. These add what only the ECO needs.
+.PHONY: eco1-lef-equal eco1-scan-sim-bad eco1-check-floorplan eco1-report eco1-checks
 
 # The ECO changes no pin and no blockage, so its abstract is the 1.0 one.
 eco1-lef-equal:
-	@test -s $(ECO1_DIR)/handoff/bucket_engine.lef && test -s $(HANDOFF_DIR)/bucket_engine.lef \
-		|| { echo "eco1-lef-equal: a LEF is missing, run make handoff eco1-handoff"; exit 1; }
-	@if diff $(HANDOFF_DIR)/bucket_engine.lef $(ECO1_DIR)/handoff/bucket_engine.lef > $(ECO1_DIR)/lef.diff; then \
+	@test -s $(HANDOFF_DIR)/bucket_engine.lef && test -s $(BUILD)/handoff-1.0/bucket_engine.lef \
+		|| { echo "eco1-lef-equal: a LEF is missing, which make signoff writes for both releases"; exit 1; }
+	@if diff $(BUILD)/handoff-1.0/bucket_engine.lef $(HANDOFF_DIR)/bucket_engine.lef > $(ECO1_DIR)/lef.diff; then \
 		echo "eco1-lef-equal: the ECO's LEF equals release 1.0's"; \
 	else \
 		head -20 $(ECO1_DIR)/lef.diff; echo "eco1-lef-equal: the LEFs differ"; exit 1; \
 	fi
-
-eco1-scan-sim:
-	$(MAKE) --no-print-directory scan-sim $(ECO1_VARS)
 
 # With the 1.0 chain summary, the chain that took the flag must fail, and it
 # alone, since its length and parity are off by one.
 eco1-scan-sim-bad:
 	@chain=$$(sed -n 's/^Scan: .* linked into chain \([0-9]*\) .*/\1/p' $(ECO1_DIR)/eco1.changes); \
 	test -n "$$chain" || { echo "eco1-scan-sim-bad: no chain in $(ECO1_DIR)/eco1.changes"; exit 1; }; \
-	if $(MAKE) --no-print-directory scan-sim FINAL_DIR=$(ECO1_FINAL) CHECKS_DIR=$(ECO1_DIR)/checks_1.0_chains \
+	if $(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(ECO1_FINAL)/bucket_engine.v CHECKS_DIR=$(ECO1_DIR)/checks_1.0_chains \
 		SCAN_CHAINS=$(FLOW_DIR)/7_scan_stitch.chains > $(ECO1_DIR)/scan_sim_bad.log 2>&1; then \
 		echo "eco1-scan-sim-bad: the ECO netlist passed on the 1.0 chain summary"; exit 1; \
 	fi; \
@@ -402,33 +415,21 @@ eco1-check-floorplan:
 		|| { grep -E "^(FAIL|Error)" $(ECO1_DIR)/check_floorplan.log; exit 1; }
 	@grep -E "^(Utilization|Chain|SLVT|Floorplan)" $(ECO1_DIR)/check_floorplan.log
 
-eco1-path-classes:
-	$(MAKE) --no-print-directory path-classes $(ECO1_VARS)
-
 # The ECO's change report with the worst slack of each path class in both
 # modes at SS and FF, on the 1.0 database that it starts from and after it
-eco1-report: eco1-path-classes
+eco1-report:
+	$(MAKE) --no-print-directory path-classes
 	$(MAKE) --no-print-directory path-classes FINAL_DB=$(FLOW_DIR)/11_eco.odb \
 		PATH_CLASSES_DIR=$(ECO1_DIR)/timing_before PATH_CLASSES_TABLE=$(ECO1_DIR)/timing_before.txt
 	$(PYTHON) scripts/eco1_report.py $(ECO1_DIR)/eco1.changes $(ECO1_DIR)/timing_before.txt \
-		$(ECO1_DIR)/checks/path_classes.txt > $(ECO1_DIR)/eco1.report
+		$(PATH_CLASSES_TABLE) > $(ECO1_DIR)/eco1.report
 	@sed -n '/^Worst slack by path class/,/^  mode shift/p' $(ECO1_DIR)/eco1.report | head -8
-
-eco1-measure:
-	$(MAKE) --no-print-directory measure $(ECO1_VARS)
-
-ECO1_RTL_SIM = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO1_DESIGN)"))["files"]))') \
-               tb/fakeram_256x128.v $(wildcard tb/cells/*.v) +incdir+$(ECO1_SRC)/rtl
-
-eco1-xcheck: eco1-src
-	$(MAKE) --no-print-directory xcheck-rtl $(ECO1_VARS) RTL_SIM_FILES="$(ECO1_RTL_SIM)"
-	$(MAKE) --no-print-directory xcheck-netlist $(ECO1_VARS) XCHECK_NETLIST=$(ECO1_FINAL)/bucket_engine.v
 
 # Every check runs even after one fails, so that one run shows every miss.
 eco1-checks:
 	@failed=""; \
-	for target in eco1-handoff eco1-handoff-check eco1-lef-equal eco1-scan-sim eco1-scan-sim-bad eco1-check-floorplan \
-		eco1-report eco1-measure eco1-xcheck; do \
+	for target in handoff handoff-check eco1-lef-equal scan-sim eco1-scan-sim-bad eco1-check-floorplan \
+		eco1-report measure xcheck; do \
 		$(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi; \

@@ -160,7 +160,7 @@ run that covers it.
      - The flag goes into the nearest of chains 0 to 6 (chain 0). The ECO
        writes its own chain summary, which the scan shift simulation and
        the integration notes use.
-     - make eco1-scan-sim through all eight chains of the ECO netlist (0
+     - make scan-sim through all eight chains of the ECO netlist (0
        mismatches), make eco1-scan-sim-bad (chain 0 fails on 959 of 1,879
        bits with the 1.0 summary, the other chains pass), and the floorplan
        and scan check on the ECO layout (make eco1-check-floorplan, run 15).

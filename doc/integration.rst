@@ -332,7 +332,8 @@ run. A capture at 1.0 GHz is not timed.
 ================
 
 make handoff writes the views of the following table into build/handoff from
-the final layout. None of them is committed. Each timing view is written in a
+the final layout of the current release, which is the ECO layout of release
+1.1 (section 10). None of them is committed. Each timing view is written in a
 session with the libraries of one corner alone, from copies of the
 constraints without the driving cells of the ports.
 
@@ -473,15 +474,16 @@ Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 ===== ======== ===== ========== =========== ================== =================
 
 The scan shift simulation passes on all eight chains of the 1.1 netlist with
-the ECO's chain summary (make eco1-scan-sim), and fails on chain 0 alone with
+the ECO's chain summary (make scan-sim), and fails on chain 0 alone with
 the 1.0 summary (make eco1-scan-sim-bad).
 
 10.3 Views
 ----------
 
-make eco1-handoff writes the views of section 7 into build/eco1/handoff from
-the ECO layout, with the same file names and the same sessions. The GDS,
-netlist, Liberty at SS and FF, SPEF and SDC replace those of release 1.0, and
-the LEF is equal to it. make eco1-handoff-check runs the checks of section 7
-on them, with the netlist proved against the patched RTL.
+make handoff writes the views of section 7 from the ECO layout, with the
+same file names and the same sessions. The GDS, netlist, Liberty at SS and
+FF, SPEF and SDC replace those of release 1.0, and the LEF is equal to it.
+make handoff-check runs the checks of section 7 on them, with the netlist
+proved against the patched RTL. make signoff also writes and checks the
+views of release 1.0, in build/handoff-1.0.
 

@@ -419,7 +419,7 @@ infinity                                                           infinity mid-
                                                                    record that would close a batch, back to back, out of range,
                                                                    at a flush and in a compute reset
 Release 1.1 testbench on the 1.0 RTL      make eco1-bench-on-1.0   the infinity run must fail at its first record at infinity
-ECO scan shift                            make eco1-scan-sim       eight chains of the ECO netlist with the ECO's chain summary,
+ECO scan shift                            make scan-sim            eight chains of the ECO netlist with the ECO's chain summary,
                                           eco1-scan-sim-bad        and chain 0 must fail with the 1.0 summary
 ECO layout checks                         make eco1-checks         hand-off views and their checks, LEF equal to 1.0's,
                                                                    floorplan and scan check, path classes, figures, four-state

@@ -126,7 +126,12 @@ eco1-bench-on-1.0    the infinity run fails on the 1.0 RTL, first at the
                      DROPS count after its first record at infinity
 ==================== ======================================================
 
-The first netlist proof of eco1-handoff-check took the stages of the 1.0
+After this run the plain targets were pointed at release 1.1: handoff,
+handoff-check, scan-sim, path-classes, measure and xcheck now run on the ECO
+layout, and make signoff runs them on release 1.0 with the RELEASE_1_0
+settings of the Makefile. The eco1-handoff, eco1-handoff-check,
+eco1-scan-sim, eco1-measure and eco1-xcheck targets of this table are those
+plain targets today. The first netlist proof of eco1-handoff-check took the stages of the 1.0
 synthesis as hints and had not ended after 25 minutes. It was stopped, and
 with the stages of the patched synthesis it ended in four minutes.
 

@@ -41,13 +41,13 @@ layout, unless the last column names another run of [runs/](runs/). Release
 | Size | about 84,000 cells at d = 2, corrected from the first estimate of 50,000 (ceiling 100,000) | 73,514 synthesized from the 1.1 RTL, 84,549 placed | plan section 10, sign-off size, placement |
 | Outline | 4:1, frozen at RTL freeze, die at most 46,112 um2 | core 104.598 x 419.04 um (4.01:1), die 46,112 um2 | sign-off goals, flow/settings.tcl |
 | Utilization after routing | | 56.6% | sign-off placement |
-| SLVT share | <= 25% of cells | 9.6% | make eco1-measure |
+| SLVT share | <= 25% of cells | 9.6% | make measure |
 | Static IR drop, 3 mW a SRAM | <= 3% a rail | 0.88% | sign-off ir |
 | Routing layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | sign-off routing |
 | Clock skew and insertion at SS | | 29.2 ps at port registers; flops 253 to 278 ps late, SRAMs 224 to 274 ps | sign-off clocks, make clock-tree-report |
 | Hold buffers | | 796 (3,488 before run 09), none added by the ECO | make hold-buffers, runs 09 and 15 |
 | DRC, LVS | clean | 0 violations, 7 of 7 LVS items | sign-off drc, lvs |
-| Scan | full, eight chains | 12,760 scan flops in 8 chains (chain 0 at 1,815), shift simulation passes | make eco1-scan-sim |
+| Scan | full, eight chains | 12,760 scan flops in 8 chains (chain 0 at 1,815), shift simulation passes | make scan-sim |
 | Power at SS on the workload | | 74.6 mW (2.18 mW leakage) | sign-off power |
 | Release 1.1 change | bounds of the ECO configuration | 7 cells added (<= 12), 2 removed (<= 2), 0 moved, 17 nets rerouted (<= 20) | sign-off frozen and goals |
 | Records at infinity | taken and discarded, no count | twelve testbench runs pass; the infinity run fails on the 1.0 RTL | sign-off bench, make eco1-bench-on-1.0 |
@@ -153,8 +153,8 @@ RTL, and the scan shift and reset checks on the stitched netlist. Other targets:
 | `make eco1` | patched sources in build/eco1/src, their synthesis, the layout ECO on the routed 1.0 database, and its GDS |
 | `make eco1-bench`, `make eco1-bench-on-1.0` | the twelve runs of the 1.1 testbench on the patched RTL; its infinity run on the 1.0 RTL, which must fail |
 | `make eco1-checks` | own checks of the ECO layout: views and their checks, LEF equal to 1.0's, scan shift with the ECO's chain summary and its failing case, floorplan and scan check, the change report with path classes before and after, figures, four-state |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC in build/handoff |
-| `make measure`, `make scan-sim`, `make xcheck` | own checks: clock skew and insertion, utilization and SLVT share; scan shift through all chains; no unknown control output after reset |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC of release 1.1 in build/handoff (make signoff writes those of 1.0 into build/handoff-1.0) |
+| `make measure`, `make scan-sim`, `make xcheck` | own checks of release 1.1, or of 1.0 with the RELEASE_1_0 settings of the Makefile: clock skew and insertion, utilization and SLVT share; scan shift through all chains; no unknown control output after reset |
 | `make handoff-check`, `make handoff-check-bad` | own checks of the hand-off views: Liberty against flat timing, LEF against the final DEF, netlist proof and scan shift, SDC on the hand-off netlist; and their bad cases |
 | `make path-classes`, `make hold-buffers`, `make clock-tree-report` | worst path of each timing class at SS and FF in both modes; hold buffers by endpoint class; the clock tree as built |
 | `make test-resets`, `make test-resets-bad` | reset testbench: each reset at its minimum, first accesses, crossings, late synchronizer resolution, random start; its failing cases |
