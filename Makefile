@@ -143,9 +143,10 @@ RTL_SIM_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 # Every stage is rebuilt to GDS first. The sign-off command and the own checks
 # then all run, even after one of them fails, so that one run shows every miss.
-# Release 1.0 and the release 1.1 ECO are both built, and their sign-off runs
-# go side by side with six jobs each. Their reports are kept in the logs.
-SIGNOFF_JOBS ?= 6
+# Release 1.0 and the release 1.1 ECO are both built and signed off. The two
+# sign-off runs go one after the other, since three side by side ran out of
+# the machine's 47 GB. Their reports are kept in the logs.
+SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) final gds
@@ -153,11 +154,9 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	signoff run signoff/bucket_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bucket_engine \
-		> $(BUILD)/signoff/bucket_engine.log 2>&1 & first=$$!; \
+		> $(BUILD)/signoff/bucket_engine.log 2>&1 || failed="$$failed sign-off"; \
 	signoff run signoff/bucket_engine_eco1.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bucket_engine_eco1 \
-		> $(BUILD)/signoff/bucket_engine_eco1.log 2>&1 & second=$$!; \
-	wait $$first || failed="$$failed sign-off"; \
-	wait $$second || failed="$$failed sign-off-eco1"; \
+		> $(BUILD)/signoff/bucket_engine_eco1.log 2>&1 || failed="$$failed sign-off-eco1"; \
 	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/bucket_engine.log $(BUILD)/signoff/bucket_engine_eco1.log; \
 	for target in handoff handoff-check measure path-classes scan-sim xcheck; do \
 		$(MAKE) $$target $(RELEASE_1_0) || failed="$$failed $$target-1.0"; \
