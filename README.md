@@ -54,12 +54,17 @@ layout, unless the last column names another run of [runs/](runs/). Release
 
 ## Releases
 
-Release 1.1 adds the infinity flag of the interface specification (section
-3.2) as a functional ECO on the routed database of release 1.0, with its own
-sign-off configuration, signoff/bucket_engine_eco1.toml, under the same
-locked limits. Its figures come from the whole sign-off run of run 16 on
-commit d71cb9b, which ended in SIGNOFF PASS (29 checks, frozen and goals
-included). The release check from a fresh clone is recorded in run 17.
+Release 1.1 is commit 61ba4dd. It adds the infinity flag of the interface
+specification (section 3.2) as a functional ECO on the routed database of
+release 1.0, with its own sign-off configuration,
+signoff/bucket_engine_eco1.toml, under the same locked limits. Its figures
+come from the whole sign-off run of run 16 on commit d71cb9b, which ended in
+SIGNOFF PASS (29 checks, frozen and goals included); later commits change
+only make targets, documents and records. In a fresh clone, every stage of
+both releases was rebuilt to GDS with the same netlists, `signoff run
+signoff/bucket_engine_eco1.toml --release` passed (30 checks, release true),
+and `make signoff` passed on both levels with the own checks (run 17). CI
+passed at the same commit in 9 min 23 s.
 
 Release 1.0 is commit f43ad1c. In a fresh clone with an empty build folder,
 `make signoff` rebuilt every stage to GDS and the hand-off views, the whole
