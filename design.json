@@ -64,7 +64,8 @@
       "+test=drops",
       "+test=reset_compute",
       "+test=reset_ring",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=infinity"
     ]
   },
   "spec": "doc/interface.rst",

@@ -25,6 +25,8 @@ KIND_SUM             = 0
 KIND_EXCEPTION_SUM   = 1
 KIND_EXCEPTION_POINT = 2
 
+INFINITY_FLAG        = 0x80
+
 
 # -----------------------------------------------------------------------------
 # Port beats
@@ -41,8 +43,9 @@ def beats(record):
     return coordinate_words(x | bucket << TAG_SHIFT) + coordinate_words(y | kind << TAG_SHIFT)
 
 
-def point_beats(bucket, x, y):
-    return [bucket & 0x7F] + coordinate_words(x) + coordinate_words(y)
+def point_beats(bucket, x, y, infinity=False):
+    flag = INFINITY_FLAG if infinity else 0
+    return [(bucket & 0x7F) | flag] + coordinate_words(x) + coordinate_words(y)
 
 
 # -----------------------------------------------------------------------------
@@ -87,7 +90,7 @@ class Engine:
         self.limit = value
         return True
 
-    def point(self, bucket, x, y):
+    def point(self, bucket, x, y, infinity=False):
         if not 0 <= bucket < BUCKETS:
             raise ValueError("bucket index out of range: %r" % (bucket,))
         if not (0 <= x < 1 << 384 and 0 <= y < 1 << 384):
@@ -102,6 +105,11 @@ class Engine:
         # dropped record also waits.
         if self.computing is not None and self._one_short():
             self._complete()
+
+        # A record at infinity is discarded after the hold, before the range
+        # check, so that it never counts as a drop.
+        if infinity:
+            return
 
         if x >= P or y >= P:
             self._count("drops")

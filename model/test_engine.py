@@ -358,6 +358,68 @@ def test_drop_held(rng):
     check_equal(column(stream.engine, "pairs"), [1, 1], "pairs")
 
 
+# -----------------------------------------------------------------------------
+# Records at infinity
+# -----------------------------------------------------------------------------
+
+def test_infinity_discarded(rng):
+    plain = Stream(Engine(8))
+    flagged = Stream(Engine(8))
+    for _ in range(300):
+        bucket = rng.randrange(16)
+        point = random_point(rng)
+        plain.send(bucket, point)
+        flagged.send(bucket, point)
+        if rng.random() < 0.3:
+            x = rng.choice([to_mont(point[0]), rng.randrange(P, 1 << 384)])
+            y = rng.choice([to_mont(point[1]), rng.randrange(1 << 384)])
+            flagged.engine.point(rng.choice([bucket, rng.randrange(128)]), x, y, infinity=True)
+    for stream in (plain, flagged):
+        stream.engine.flush()
+        check_sums(stream)
+    check_equal(flagged.engine.records, plain.engine.records, "records")
+    check_equal(flagged.engine.counters, plain.engine.counters, "counters")
+    check_equal(column(flagged.engine, "entries"), column(plain.engine, "entries"), "entries")
+
+
+def test_infinity_not_dropped(rng):
+    engine = Engine()
+    for x, y in ((P, 0), (0, P), (P, P), ((1 << 384) - 1, (1 << 384) - 1)):
+        engine.point(7, x, y, infinity=True)
+    engine.point(7, P, 0)
+    engine.flush()
+    check_equal(engine.records, [], "records")
+    check_equal(engine.counters, {"batches": 0, "deferrals": 0, "exceptions": 0, "drops": 1}, "counters")
+
+
+def test_infinity_negated_sum(rng):
+    stream = Stream(Engine())
+    point = random_point(rng)
+    stream.send(4, point)
+    stream.engine.point(4, to_mont(point[0]), to_mont(negate(point)[1]), infinity=True)
+    stream.engine.point(4, to_mont(point[0]), to_mont(point[1]), infinity=True)
+    stream.engine.flush()
+    check_sums(stream)
+    check_equal(kinds(stream.engine), [(0, 4)], "records")
+    check_equal(stream.engine.counters["exceptions"], 0, "exceptions")
+
+
+def test_infinity_held(rng):
+    stream = Stream(Engine(1))
+    point = random_point(rng)
+    stream.send(4, point)
+    stream.send(5, random_point(rng))
+    stream.send(4, negate(point))
+    check_equal(stream.engine.batches, [], "batches before the record at infinity")
+    stream.engine.point(6, 0, 0, infinity=True)
+    check_equal(kinds(stream.engine), [(1, 4), (2, 4)], "records after the record at infinity")
+    check_equal(len(stream.engine.open.entries), 0, "open entries")
+    stream.send(5, random_point(rng))
+    stream.engine.flush()
+    check_sums(stream)
+    check_equal(column(stream.engine, "pairs"), [1, 1], "pairs")
+
+
 def test_beats(rng):
     point = random_point(rng)
     x, y = to_mont(point[0]), to_mont(point[1])
@@ -373,6 +435,7 @@ def test_beats(rng):
     check_equal(words[0], 3, "beat 0")
     check_equal(sum(word << (64 * i) for i, word in enumerate(words[1:7])), P, "x words")
     check(all(0 <= word < 1 << 64 for word in words), "beat wider than 64 bits")
+    check_equal(point_beats(3, P, y, infinity=True)[0], 0x83, "beat 0 at infinity")
 
 
 # -----------------------------------------------------------------------------
