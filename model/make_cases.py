@@ -88,11 +88,14 @@ WAIT_CROSSING   = 0x40
 # FLUSH flag: the next operation starts while the command still crosses
 FLUSH_NO_WAIT = 0x01
 
-# LIMIT race flag: the point opens a batch while another computes
-RACE_HOLD = 0x80
+# LIMIT race flags, in bits 31:24 of the third operand
+RACE_HOLD     = 0x01
+RACE_INFINITY = 0x02
 
-# COUNTERS flag: the y field holds a second legal set of counters
+# COUNTERS flags: the y field holds a second legal set of counters, and
+# DROPS is read first, at the snapshot age after the last point's last beat
 COUNTERS_EITHER = 0x01
+COUNTERS_TIMED  = 0x02
 
 # Ring command pairs in successive ring cycles
 PAIR_LIMIT_FLUSH = 1
@@ -129,6 +132,7 @@ class Script:
         self.model_records = 0
         self.early = None
         self.bank_reads = []
+        self.last_dropped = False
 
     def _sync(self):
         self.records.extend(self.engine.records[self.model_records:])
@@ -158,7 +162,9 @@ class Script:
         open_batch = engine.open
         completed = engine.counters["batches"]
         computing = engine.computing is not None
+        drops = engine.counters["drops"]
         engine.point(bucket, x, y, infinity)
+        self.last_dropped = engine.counters["drops"] != drops
         ordinal = 0
         if open_batch.closing_point == index:
             ordinal = completed + (1 if computing else 0) + 1
@@ -226,8 +232,12 @@ class Script:
         return (counters["batches"] | counters["deferrals"] << 32
                 | counters["exceptions"] << 64 | counters["drops"] << 96)
 
-    def counters(self):
-        if self.early is None:
+    def counters(self, timed=False):
+        if timed:
+            if not (self.ops and self.ops[-1][0] == OP_POINT and self.last_dropped and self.early is None):
+                raise ValueError("%s: a timed DROPS read must follow a dropped record" % self.name)
+            self._op(OP_COUNTERS, COUNTERS_TIMED, self.engine.limit, 0, self._packed(self.engine))
+        elif self.early is None:
             self._op(OP_COUNTERS, 0, self.engine.limit, 0, self._packed(self.engine))
         else:
             self._op(OP_COUNTERS, COUNTERS_EITHER, self.engine.limit, 0,
@@ -325,22 +335,24 @@ class Script:
         self._op(OP_RING_PAIR, kind, value, end)
 
     # Timed cases
-    def limit_race(self, bucket, point, value, delay, lead=4, hold=False):
+    def limit_race(self, bucket, point, value, delay, lead=4, hold=False, infinity=False):
         """LIMIT write racing the last beat of a point; either order is legal."""
+        if not 0 <= lead < 256:
+            raise ValueError("%s: LIMIT race lead %d does not fit in its field" % (self.name, lead))
         x, y = point
         early = copy.deepcopy(self.engine)
         early.set_limit(value)
-        early.point(bucket, x, y)
+        early.point(bucket, x, y, infinity)
         ordinal = self.engine.counters["batches"] + 1
-        self.engine.point(bucket, x, y)
+        self.engine.point(bucket, x, y, infinity)
         self.engine.set_limit(value)
         self._sync()
         if early.records != self.engine.records:
             raise ValueError("%s: the two arrivals of a LIMIT write give different records" % self.name)
         if self._packed(early) != self._packed(self.engine) or early.buckets != self.engine.buckets:
             self.early = early
-        self._op(OP_LIMIT_RACE, bucket | (RACE_HOLD if hold else 0), value | delay << 8,
-                 ordinal | lead << 16, x, y)
+        flags = (RACE_HOLD if hold else 0) | (RACE_INFINITY if infinity else 0)
+        self._op(OP_LIMIT_RACE, bucket, value | delay << 8, ordinal | lead << 16 | flags << 24, x, y)
 
     def race_summary(self):
         self._op(OP_RACE_SUMMARY)
@@ -442,6 +454,14 @@ def random_infinity(script, count, buckets=BUCKETS):
                         reserved_ones=script.rng.random() < 0.25)
 
 
+def mixed_records(script, count, buckets=BUCKETS, share=0.3):
+    for _ in range(count):
+        if script.rng.random() < share:
+            random_infinity(script, 1, buckets)
+        else:
+            script.point(script.rng.randrange(buckets), script.new_point())
+
+
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
@@ -462,6 +482,14 @@ RACE_DELAYS = list(range(44, 72, 2))
 # stretched by 400 ns keeps its FLUSH request up well past its end.
 FLUSH_STRETCH_PS = 400000
 COPY_RACES = [(0, 10), (0, 20)]
+
+# A record at infinity right behind the closing point waits out the copy of
+# 32 deferred entries, which takes its first entry about 66 cycles in and
+# ends at about 257. Leads of 10 and 18 land the write about 124 and 204
+# cycles in, after the copied batch's limit is fixed, so both arrivals give
+# the same batches. A write before that entry sets the copied batch's limit,
+# which the race model does not cover.
+INFINITY_COPY_LEADS = [10, 18]
 
 def run_workload():
     script = Script("workload", 101)
@@ -961,6 +989,11 @@ def run_drops():
     script.flush()
     script.wait_flush()
     script.counters()
+
+    # DROPS read at the snapshot age after the last beat of a dropped record
+    for x, y in bad[:4]:
+        script.point(script.rng.randrange(30), (x, y))
+        script.counters(timed=True)
     return script
 
 
@@ -1207,6 +1240,139 @@ def run_infinity():
     random_points(script, 10, buckets=5)
     script.flush()
     script.wait_flush()
+    script.counters()
+
+    # Under back-pressure: taken while exception records wait at the bucket
+    # port, then in place of the closing point while they trickle out
+    script.poll(True)
+    store_buckets(script, range(48))
+    script.wait_batches()
+    sums = {bucket: script.sum_of(bucket) for bucket in range(48)}
+    script.limit(24)
+    script.ready(READY_LOW)
+    for bucket in range(24):
+        script.point(bucket, negate(sums[bucket]) if bucket % 2 else script.new_point())
+    random_infinity(script, 12, buckets=48)
+    for bucket in range(24, 47):
+        script.point(bucket, script.new_point())
+        if bucket % 4 == 0:
+            script.infinity(bucket, negate(sums[bucket]))
+    script.ready(READY_RANDOM, 224)
+    first = script.engine.counters["batches"] + 1
+    script.infinity(47, negate(sums[47]))
+    script.held(first)
+    script.point(47, script.new_point())
+    script.settle()
+    script.poll(False)
+
+    # Behind a FLUSH whose stream loses one beat in each record, and behind
+    # one whose stream waits with bk_ready low
+    script.limit(64)
+    script.ready(READY_ROTATE)
+    script.flush()
+    random_infinity(script, 3, buckets=48)
+    script.wait_flush()
+    mixed_records(script, 60, buckets=48)
+    script.ready(READY_LOW)
+    script.flush()
+    script.idle(300)
+    script.ready(READY_RANDOM, 192)
+    random_infinity(script, 4)
+    script.point(5, script.new_point())
+    script.wait_flush()
+    script.ready(READY_HIGH)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # Gaps at the source, and records stalled in mid-record after beat 0, in
+    # mid-coordinate and before the last beat
+    script.source_gaps(96)
+    mixed_records(script, 60, buckets=20)
+    for split in (1, 6, 12):
+        script.infinity(12, script.new_point(), split=split)
+        script.idle(40)
+        script.rest()
+        script.point(12, script.new_point(), split=split)
+        script.idle(40)
+        script.rest()
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # The same stall in place of the closing point, whose last beat is then
+    # held until the other batch completes
+    script.poll(True)
+    script.limit(4)
+    store_buckets(script, range(8))
+    for bucket in range(7):
+        script.point(bucket, script.new_point())
+    first = script.engine.counters["batches"] + 1
+    script.infinity(7, script.new_point(), split=12)
+    script.idle(20)
+    script.rest()
+    script.held(first)
+    script.point(7, script.new_point())
+    script.settle()
+    script.source_gaps(0)
+    script.limit(64)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # LIMIT 1 arriving around the last beat of a record at infinity while
+    # the other batch computes. The record is held if the write comes first
+    # and taken at once if it comes late, and never takes an entry.
+    for index, delay in enumerate(RACE_DELAYS):
+        script.ready(READY_RANDOM if index % 2 else READY_HIGH, 128)
+        script.limit(2)
+        store_buckets(script, [0, 0, 1, 1])
+        script.limit_race(0, script.new_point(), 1, delay, hold=True, infinity=True)
+        script.flush()
+        script.wait_flush()
+        script.counters()
+    script.race_summary()
+    script.poll(False)
+    script.ready(READY_HIGH)
+
+    # LIMIT 8 arriving while 32 deferred entries are copied, and a record at
+    # infinity waiting behind the copy
+    for lead in INFINITY_COPY_LEADS:
+        script.limit(64)
+        for _ in range(3):
+            store_buckets(script, range(32))
+        script.limit_race(40, script.new_point(), 8, 0, lead, infinity=True)
+        script.flush()
+        script.wait_flush()
+        script.counters()
+    script.limit(64)
+
+    # Ring resets in mid-traffic, and while records at infinity wait behind a
+    # flush under back-pressure
+    for delay in (20, 90, 160, 230, 300):
+        script.reset(RESET_RING, delay=delay, background=True)
+        mixed_records(script, 24, buckets=30, share=0.5)
+        script.reset_join()
+    script.counters()
+    script.ready(READY_RANDOM, 80)
+    script.flush()
+    script.reset(RESET_RING, delay=100, background=True, long=True)
+    random_infinity(script, 4, buckets=30)
+    script.point(3, script.new_point())
+    script.wait_flush()
+    script.reset_join()
+    script.ready(READY_HIGH)
+    script.flush()
+    script.wait_flush()
+    script.counters()
+
+    # DROPS read at the snapshot age after a dropped record, with records at
+    # infinity out of range on either side of it
+    for value in ((P, 1), (1, P), (P, P)):
+        script.infinity(9, value)
+        script.point(9, value)
+        script.counters(timed=True)
+        script.infinity(9, value)
     script.counters()
     return script
 

@@ -420,6 +420,30 @@ def test_infinity_held(rng):
     check_equal(column(stream.engine, "pairs"), [1, 1], "pairs")
 
 
+def test_infinity_limit_race(rng):
+    points = [random_point(rng) for _ in range(5)]
+    streams = []
+    for early in (True, False):
+        stream = Stream(Engine(2))
+        for bucket, point in zip((0, 0, 1, 1), points):
+            stream.send(bucket, point)
+        check(stream.engine.computing is not None, "no batch computing")
+        x, y = to_mont(points[4][0]), to_mont(points[4][1])
+        if early:
+            stream.engine.set_limit(1)
+        stream.engine.point(0, x, y, infinity=True)
+        if not early:
+            stream.engine.set_limit(1)
+        check_equal(len(stream.engine.open.entries), 0, "open entries")
+        streams.append(stream)
+    check_equal([len(stream.engine.batches) for stream in streams], [1, 0], "batches completed at the record")
+    for stream in streams:
+        stream.engine.flush()
+        check_sums(stream)
+    check_equal(streams[0].engine.records, streams[1].engine.records, "records")
+    check_equal(streams[0].engine.counters, streams[1].engine.counters, "counters")
+
+
 def test_beats(rng):
     point = random_point(rng)
     x, y = to_mont(point[0]), to_mont(point[1])

@@ -109,6 +109,12 @@ Closed:
 - The interface specification states the counter snapshot age that holds
   when a synchronizer resolves late (six ring cycles), and the plan states
   the corrected planned size (about 84,000 cells at d = 2).
+- The infinity run sends records at infinity under output back-pressure,
+  with gaps and stalls at the source, in a LIMIT race sweep and during ring
+  resets. The LIMIT race operation carries the infinity flag in a field of
+  its own. The ring unit bench checks the counter snapshot age against six
+  ring cycles with late synchronizers at both ring speeds, and the drops and
+  infinity runs read DROPS at that age after a dropped record.
 
 Open:
 
@@ -122,10 +128,11 @@ Open:
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
   No drawn mutant fell in the new logic of release 1.1, which six hand-made
   mutants cover instead (run 16).
-- The 1.0 testbench and the ring unit bench still check the counter
-  snapshot against the former bound of four ring cycles (five in the
-  testbench), which the late synchronizer runs exceed (run 06). The 1.1
-  testbench checks the corrected bound.
+- The reset checks of the testbench expect each reset synchronizer to
+  resolve in its first cycle. With +sync_seed the runs reset_compute,
+  reset_ring, reset_both and infinity therefore fail in their reset
+  sections (for example "pt_ready still low four cycles after the compute
+  reset ended"), while the other eight runs pass.
 - The sign-off DRC of ASAP7 samples windows of the layout, and LVS traces
   metal to pins without extracting devices, as the command does for this
   kit. Paths through the SRAMs rest on their typical-only timing view.
@@ -134,8 +141,6 @@ Open:
 - In the ECO layout, the hold at SS into pt_ready fell by 10.3 ps (to
   154.5 ps) on a path that the ECO did not touch, for a cause not traced
   (run 15).
-- Records at infinity were not sent under output back-pressure, with gaps at
-  the source, in a LIMIT race or during a ring reset (run 16).
 
 ## Building and testing
 
