@@ -65,7 +65,8 @@ $(FLOW_DIR)/synth.stamp: FORCE
 # -----------------------------------------------------------------------------
 $(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,synth,$(FLOW_DIR)/synth/bucket_engine.v))
 $(eval $(call layout_stage,3_grid,flow/power_grid.tcl,2_floorplan,$(FLOW_DIR)/2_floorplan.odb))
-$(eval $(call layout_stage,4_pins,flow/pins.tcl,3_grid,$(FLOW_DIR)/3_grid.odb))
+# The pin stage also reads the committed abstract whose pins it keeps.
+$(eval $(call layout_stage,4_pins,flow/pins.tcl,3_grid,$(FLOW_DIR)/3_grid.odb $(wildcard views/*.lef)))
 $(eval $(call layout_stage,5_scan_swap,flow/scan_swap.tcl,4_pins,$(FLOW_DIR)/4_pins.odb))
 $(eval $(call layout_stage,6_global_place,flow/global_place.tcl,5_scan_swap,$(FLOW_DIR)/5_scan_swap.odb))
 $(eval $(call layout_stage,7_scan_stitch,flow/scan_stitch.tcl,6_global_place,$(FLOW_DIR)/6_global_place.odb))

@@ -18,6 +18,10 @@ HANDOFF_VIEWS = bucket_engine.gds bucket_engine.lef bucket_engine.v \
 HANDOFF_RUN = THREADS=$(CHECK_THREADS) HANDOFF_DB=$(FINAL_DB) HANDOFF_DIR=$(HANDOFF_DIR) \
               HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) $(PNR_RUN) flow/handoff.tcl
 
+# The tool's header names its build, which would break the byte-for-byte
+# comparison of the abstract with the committed one of release 1.1.
+LEF_HEADER = \# bucket_engine abstract, written by make handoff from the final layout
+
 .PHONY: handoff handoff-sdc
 
 # -----------------------------------------------------------------------------
@@ -56,6 +60,11 @@ handoff: handoff-sdc
 		CORNER=$$corner MODE=$$mode VIEWS="$$*" $(HANDOFF_RUN) > $$log 2>&1 \
 			|| { tail -5 $$log; failed="$$failed $$corner-$$mode"; }; \
 	done; \
+	if [ -s $(HANDOFF_DIR)/bucket_engine.lef ]; then \
+		sed -i '1s/^# generated-by: laypnr .*/$(LEF_HEADER)/' $(HANDOFF_DIR)/bucket_engine.lef; \
+		[ "$$(head -n 1 $(HANDOFF_DIR)/bucket_engine.lef)" = "$(LEF_HEADER)" ] \
+			|| { echo "handoff: the abstract's first line is not the tool's header"; failed="$$failed lef-header"; }; \
+	fi; \
 	if [ -s $(HANDOFF_DIR)/bucket_engine_SS.spef ]; then \
 		ln -f $(HANDOFF_DIR)/bucket_engine_SS.spef $(HANDOFF_DIR)/bucket_engine.spef; \
 	fi; \
