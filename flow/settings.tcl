@@ -88,6 +88,11 @@ set east_gap_ports     {bk_*}
 set north_ports        {ring_in_* ring_clk ring_rst_n test_mode scan_en scan_in*}
 set south_ports        {ring_out_* scan_out*}
 
+# Pins frozen at release 1.0, which the chip's floorplan uses. Each port is
+# placed where the committed abstract of release 1.1 has it. Unset to derive
+# the pins again from the rules above.
+set frozen_pin_abstract views/bucket_engine_1.1.lef
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------

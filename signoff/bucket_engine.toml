@@ -67,3 +67,48 @@ reason = "command payload held by the ring side while its request is up, taken w
 scheme = "qualified"
 from   = ["u_ring_node.u_snapshot.buffer_one", "u_ring_node.u_snapshot.buffer_zero"]
 reason = "snapshot buffers written only while the ring side selects the other one, selected by the synchronized buffer index"
+
+# =============================================================================
+# Release 1.2 against what integration holds from release 1.1
+# =============================================================================
+
+# Pins and outline: the abstract must equal that of release 1.1
+[[rebuilt]]
+committed = "views/bucket_engine_1.1.lef"
+built     = "build/handoff/bucket_engine.lef"
+
+# The chip's tree is balanced against the mean clk arrival of release 1.1
+# (250.9 ps at SS), and the port budgets count from it.
+[[goal]]
+figure = "clock_latency_ns"
+min    = 0.2409
+max    = 0.2609
+
+# =============================================================================
+# Faults of the infinity flag
+# =============================================================================
+# The sign-off draw of mutants takes none in the flag logic, so these are
+# planted by hand. Each must fail the infinity run.
+[[fault]]
+patch = "tests/faults/infinity_stuck_at_0.patch"
+fails = "bench:run/test=infinity"
+
+[[fault]]
+patch = "tests/faults/infinity_stuck_at_1.patch"
+fails = "bench:run/test=infinity"
+
+[[fault]]
+patch = "tests/faults/infinity_other_bit.patch"
+fails = "bench:run/test=infinity"
+
+[[fault]]
+patch = "tests/faults/infinity_inverted.patch"
+fails = "bench:run/test=infinity"
+
+[[fault]]
+patch = "tests/faults/drop_without_flag.patch"
+fails = "bench:run/test=infinity"
+
+[[fault]]
+patch = "tests/faults/drops_enable_without_flag.patch"
+fails = "bench:run/test=infinity"
