@@ -41,13 +41,18 @@ insert_buffer -net $compute_clock_port -buffer_cell $clock_root_buffer \
 # -----------------------------------------------------------------------------
 # Clock trees
 # -----------------------------------------------------------------------------
+# The layout tool's setup may add options of its own builder.
+if {![info exists clock_tree_tool_options]} {
+    set clock_tree_tool_options {}
+}
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -max_skew $clock_max_skew \
     -max_slew $clock_max_slew \
     -sink_clustering_enable \
-    -repair_clock_nets
+    -repair_clock_nets \
+    {*}$clock_tree_tool_options
 
 # -----------------------------------------------------------------------------
 # SRAM clock pins onto the register tree

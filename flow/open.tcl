@@ -39,7 +39,11 @@ read_sdc $sdc_file
 
 # The functional SDC holds scan_en low. Here it is left free, so that the shift
 # paths between scan flops get hold repair along with the functional ones.
+# Its own setup paths are cut: at 1 GHz they miss by about 100 ps at the clock
+# gates' SE pins, which sign-off times only in shift mode at 100 MHz, and the
+# repair then stalls on them.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 
 source $platform/setRC.tcl
 
