@@ -77,6 +77,17 @@ reason = "snapshot buffers written only while the ring side selects the other on
 committed = "views/bucket_engine_1.1.lef"
 built     = "build/handoff/bucket_engine.lef"
 
+# Budgets given to the chip with release 1.1: a static drop of 0.88% on each
+# rail and 74.6 mW of workload power, each with 2% for run-to-run noise. A
+# limit of the locked file cannot be set again, so the tighter drop is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 0.90
+
+[[goal]]
+figure = "power_mw"
+max    = 76.1
+
 # The chip's tree is balanced against the mean clk arrival of release 1.1
 # (250.9 ps at SS), and the port budgets count from it.
 [[goal]]
