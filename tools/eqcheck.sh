@@ -3,7 +3,9 @@
 # eqcheck.sh : scan-inserted layout netlist proved against the RTL
 # =============================================================================
 # eqcheck.sh FLOW_DIR STAGE [NETLIST WORK_DIR], from the root of the checkout.
-# EQ_RTL_DIR names another RTL folder, such as the patched copy of an ECO.
+# EQ_RTL_DIR names another RTL folder. EQ_GOLDEN_NETLIST names a netlist of
+# the same synthesis to prove against instead of the RTL, register by register,
+# which takes copies of clock gates that the tree builder made.
 set -euo pipefail
 
 flow_dir=$1
@@ -47,8 +49,14 @@ lib_words=()
 for lib in "${libs[@]}"; do
     lib_words+=(--lib "$lib")
 done
-gatesyn ref --top $top "${lib_words[@]}" --remove-port scan_out -I "$rtl_dir" \
-    -o "$work/in/reference.v" --findings "$work/in/reference.found" "$rtl_dir"/*.v
+golden=${EQ_GOLDEN_NETLIST:-}
+if [ -n "$golden" ]; then
+    test -s "$golden" || { echo "eqcheck.sh: no golden netlist $golden"; exit 1; }
+    python3 tools/drop_ports.py "$golden" "$work/in/reference.v" $top scan_out
+else
+    gatesyn ref --top $top "${lib_words[@]}" --remove-port scan_out -I "$rtl_dir" \
+        -o "$work/in/reference.v" --findings "$work/in/reference.found" "$rtl_dir"/*.v
+fi
 
 python3 tools/drop_ports.py "$netlist" "$work/in/netlist.v" $top scan_out
 cp -r "$flow_dir/synth/stages" "$work/in/stages"
@@ -59,22 +67,31 @@ cp -r "$flow_dir/synth/stages" "$work/in/stages"
 # Both resets are held at the start. Without them the layout may start in
 # states that the RTL never reaches, and the search finds no relation.
 lib_list=$(printf "'%s', " "${libs[@]}")
+if [ -n "$golden" ]; then
+    inputs="  - ['in/reference.v']
+  - ['in/netlist.v']"
+    claim="registers: paired
+cloned_gates: allow"
+else
+    inputs="  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/netlist.v', 'in/reference.v.boxes']"
+    claim="mode: replace
+golden_x: free
+reset: {rst_n: 0, ring_rst_n: 0}
+reset_cycles: 16
+hints: ['in/stages']"
+fi
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['in/reference.v', 'in/reference.v.boxes']
-  - ['in/netlist.v', 'in/reference.v.boxes']
+$inputs
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
-mode: replace
-golden_x: free
+$claim
 coarse_cells: true
 clock: ['clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
-reset: {rst_n: 0, ring_rst_n: 0}
-reset_cycles: 16
-hints: ['in/stages']
 threads: $threads
 budget_wall_s: 3600
 EOF

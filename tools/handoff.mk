@@ -91,6 +91,13 @@ SDC_CHECK_RUN     = THREADS=$(CHECK_THREADS) NETLIST=$(HANDOFF_NETLIST) \
                     timeout $(CHECK_TIME_LIMIT) $(PNR_RUN) scripts/check_handoff_sdc.tcl
 NETLIST_PROOF     = EQ_THREADS=$(CHECK_THREADS) timeout 4000 tools/eqcheck.sh $(FLOW_DIR)
 
+# The hand-off netlist holds copies of clock gates, against which the proof
+# from the RTL found no register relation in an hour (run 19). It is proved
+# in two steps: the stitched netlist against the RTL, and the hand-off netlist
+# against the stitched one register by register, with the copies allowed.
+PROOF_STAGE        = 7_scan_stitch
+NETLIST_PROOF_STEP = EQ_GOLDEN_NETLIST=$(FLOW_DIR)/$(PROOF_STAGE).v $(NETLIST_PROOF)
+
 .PHONY: handoff-check handoff-check-liberty handoff-check-lef handoff-check-netlist handoff-check-sdc
 .PHONY: handoff-check-bad handoff-check-liberty-bad handoff-check-lef-bad handoff-check-netlist-bad handoff-check-sdc-bad
 
@@ -183,26 +190,34 @@ handoff-check-lef-bad:
 handoff-check-netlist:
 	@test -s $(HANDOFF_NETLIST) || { echo "handoff-check-netlist: no netlist $(HANDOFF_NETLIST)"; exit 1; }
 	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@test -s $(FLOW_DIR)/$(PROOF_STAGE).v || { echo "handoff-check-netlist: no netlist $(FLOW_DIR)/$(PROOF_STAGE).v"; exit 1; }
 	@failed=""; \
-	$(NETLIST_PROOF) handoff $(HANDOFF_NETLIST) $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/netlist_proof.log 2>&1; status=$$?; \
+	$(NETLIST_PROOF) $(PROOF_STAGE) $(FLOW_DIR)/$(PROOF_STAGE).v $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/netlist_proof_rtl.log 2>&1; status=$$?; \
+	grep -o "Verdict: [A-Z-]*.*" $(HANDOFF_CHECK_DIR)/netlist_proof_rtl.log | cut -c1-160; \
+	if [ $$status -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" $(HANDOFF_CHECK_DIR)/netlist_proof_rtl.log; then \
+		echo "handoff-check-netlist: no proof of $(PROOF_STAGE) (exit $$status), see $(HANDOFF_CHECK_DIR)/netlist_proof_rtl.log"; failed=" proof-rtl"; \
+	fi; \
+	$(NETLIST_PROOF_STEP) handoff $(HANDOFF_NETLIST) $(HANDOFF_CHECK_DIR) > $(HANDOFF_CHECK_DIR)/netlist_proof.log 2>&1; status=$$?; \
 	grep -o "Verdict: [A-Z-]*.*" $(HANDOFF_CHECK_DIR)/netlist_proof.log | cut -c1-160; \
 	if [ $$status -ne 0 ] || ! grep -q "Verdict: EQUIVALENT (exit 0)" $(HANDOFF_CHECK_DIR)/netlist_proof.log; then \
-		echo "handoff-check-netlist: no proof (exit $$status), see $(HANDOFF_CHECK_DIR)/netlist_proof.log"; failed=" proof"; \
+		echo "handoff-check-netlist: no proof against $(PROOF_STAGE) (exit $$status), see $(HANDOFF_CHECK_DIR)/netlist_proof.log"; failed="$$failed proof"; \
 	fi; \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(HANDOFF_NETLIST) || failed="$$failed scan-sim"; \
 	if [ -n "$$failed" ]; then echo "handoff-check-netlist: failed:$$failed"; exit 1; fi
 
-# Two outputs trade drivers in a copy, and a scan link is cut in another.
+# Two outputs trade drivers in a copy, and a scan link is cut in another. The
+# proof against the stitched netlist names the swapped output, though with
+# copies of clock gates it ends as INCONCLUSIVE, not NOT-EQUIVALENT.
 handoff-check-netlist-bad:
 	@test -s $(HANDOFF_NETLIST) || { echo "handoff-check-netlist-bad: no netlist $(HANDOFF_NETLIST)"; exit 1; }
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	$(PYTHON) scripts/swap_port_nets.py $(HANDOFF_NETLIST) $(HANDOFF_BAD)/netlist_swap.txt $(HANDOFF_CHECK_DIR)/swapped_netlist.v
-	@if $(NETLIST_PROOF) handoff_bad $(HANDOFF_CHECK_DIR)/swapped_netlist.v $(HANDOFF_CHECK_DIR) \
+	@if $(NETLIST_PROOF_STEP) handoff_bad $(HANDOFF_CHECK_DIR)/swapped_netlist.v $(HANDOFF_CHECK_DIR) \
 		> $(HANDOFF_CHECK_DIR)/netlist_proof_bad.log 2>&1; then \
 		echo "handoff-check-netlist-bad: the swapped netlist was proved equal"; exit 1; \
 	fi
 	@grep -h "Found difference for PO" $(HANDOFF_CHECK_DIR)/eqcheck_handoff_bad/eqcheck.log | cut -c1-160 || true
-	$(call expect_failures,handoff-check-netlist-bad,$(HANDOFF_CHECK_DIR)/netlist_proof_bad.log,"Verdict: NOT-EQUIVALENT (exit 1)")
+	$(call expect_failures,handoff-check-netlist-bad,$(HANDOFF_CHECK_DIR)/netlist_proof_bad.log,"bk_valid differs")
 	@$(MAKE) --no-print-directory scan-sim-bad SCAN_NETLIST=$(HANDOFF_NETLIST)
 
 # -----------------------------------------------------------------------------
