@@ -87,7 +87,7 @@ $(addprefix model-,$(MODELS)): model-%: model/murphi/%.m
 # Continuous integration
 # =============================================================================
 
-SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
 .PHONY: ci signoff-ci model-test
 
