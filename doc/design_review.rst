@@ -14,7 +14,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second time later from the plan and the
 requirements alone. Each finding is listed in the following table with its
 failing case, its severity, the fix now in the specification, and the test or
-run that covers it.
+run that covers it. Rows ECO1-1 to ECO1-3 name make targets of release 1.1,
+which are run at its commit (61ba4dd) and left the tree in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,52 @@ run that covers it.
        1.1 testbench on the patched RTL (eco1-ci), and make eco1-bench-on-1.0
        requires the infinity run to fail on the 1.0 RTL at its first record
        at infinity (DROPS reads 1, expected 0).
+   * - REL12-1
+     - The integration notes gave the chip 74.6 mW a copy and a static drop
+       of 0.88%, which leaves the chip 2.12% of the 3% a rail. A rebuild
+       whose drop comes out at 0.95% still passes the block's 3% limit, so
+       the sum of the levels exceeds 3%.
+     - high
+     - Goals in the sign-off configuration hold the drop at 0.90% and the
+       workload power at 76.1 mW (the 1.1 figures with 2% for run-to-run
+       noise). The integration notes state these bounds and the 1.2 figures.
+     - Whole sign-off run of release 1.2 with both goals (run 19); the
+       integration notes, section 11, and the revision table of the
+       interface specification.
+   * - REL12-2
+     - The rebuilt clock tree moves the mean clk arrival that the chip's tree
+       is balanced against, and every clock arc of the timing views with it.
+       The restitched chains change the chain table and the parity that
+       test patterns use.
+     - high
+     - A goal band keeps clock_latency_ns within 10 ps of release 1.1's
+       250.9 ps. Pins are placed from the committed abstract of release 1.1,
+       and the sign-off's rebuilt check compares the new abstract with it.
+       The integration notes give the new chain table and say that patterns
+       are generated again.
+     - Whole sign-off run with the band, the rebuilt check and the goals
+       (run 19); make handoff-check on the 1.2 views; make scan-sim on the
+       new chains.
+   * - REL12-3
+     - The sign-off draw of mutants takes each expression's own text and
+       drew none in the flag logic, so an edit that weakens the infinity
+       run's checks would pass every check.
+     - high
+     - The six hand-made mutants of the flag are faults of the sign-off
+       configuration, each a patch in tests/faults that must fail the
+       infinity run. Stuck at 0 stands for release 1.0.
+     - Sign-off faults check, 6 of 6 caught (whole sign-off run, run 19).
+   * - REL12-4
+     - The case format marked the LIMIT race hold with bit 7 of the first
+       operand, which is now the infinity flag. The testbench stripped it
+       and the generator's race did not pass the flag to its model copies,
+       so a record at infinity in a race would be added by the RTL and
+       discarded by the model.
+     - medium
+     - The race operation carries the hold and infinity flags in a field of
+       their own, and the generator passes the flag to both model copies.
+     - Bench run infinity, with 14 race delays of LIMIT 1 around a record at
+       infinity and two races during a deferral copy. With the flag
+       stripped in a copy of the testbench, the run fails at the first such
+       race (930 mismatches, the first a wrong record beat after script line
+       1033). Model test test_infinity_limit_race.

@@ -10,16 +10,17 @@ bucket_engine integration notes
 The bucket engine is one of the 64 engines in the column of the multi-scalar
 multiplication unit, between the point-distribution network on the west and
 the bucket-reduction unit on the east. It is one flat ASAP7 macro with nine
-fakeram_256x128 SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C, 5% OCV). The
-whole sign-off run on commit b437dfd (run 13) signed off the layout of
-commit 590d350, whose layout inputs that commit keeps unchanged. The tables printed by the generator described
-under Generated tables carry a comment saying so in the source of this
-document.
+fakeram_256x128 SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C, 5% OCV).
+These notes describe release 1.2, whose layout was built at commit f7353ca
+and signed off by the whole sign-off run of run 19. Section 11 lists what
+changed for integration since release 1.1. The tables printed by the
+generator described under Generated tables carry a comment saying so in the
+source of this document.
 
 1 Outline and placement
 =======================
 
-In the layout of commit 590d350 the block is 108.918 um wide and
+In the layout of release 1.2 the block is 108.918 um wide and
 423.36 um tall, with its core 2.16 um inside each edge (104.598 x 419.04 um).
 It is placed in orientation N in all 64 engines. The point port then faces
 west, the bucket port faces east, and the ring enters on the north edge and
@@ -44,9 +45,9 @@ for this channel.
 
 .. Printed by scripts/integration_tables.py (pins)
 
-The signal pins of the layout of commit 590d350 are listed by edge in the
-following table. Positions are pin centres along the edge, in um from the
-south-west corner of the block.
+The signal pins of the layout of release 1.2 (commit f7353ca) are listed by
+edge in the following table. Positions are pin centres along the edge, in um
+from the south-west corner of the block.
 
 ===== =================== ====== ===== ========= ======= ====
 Edge  Ports               Dir    Layer From (um) To (um) Pins
@@ -87,7 +88,8 @@ are the ends of the ring and of the chains at the chip.
 .. Printed by scripts/integration_tables.py (joins)
 
 The ports that meet between an engine and the engine south of it are given in
-the following table, with x ranges from the layout of commit 590d350.
+the following table, with x ranges from the layout of release 1.2 (commit
+f7353ca).
 
 ======================== ================== ======================== ================== ===================
 South port, engine above x (um)             North port, engine below x (um)             Largest offset (um)
@@ -98,8 +100,8 @@ scan_out[6:0]            106.860 to 108.108 scan_in[6:0]             106.860 to 
 scan_out[7]              0.780 to 0.780     scan_in[7]               0.780 to 0.780     0.000
 ======================== ================== ======================== ================== ===================
 
-In the layout of commit 590d350, no south pin shares its x position with a
-north pin of another signal.
+In the layout of release 1.2 (commit f7353ca), no south pin shares its x
+position with a north pin of another signal.
 
 3 Clocks
 ========
@@ -157,14 +159,14 @@ engines, and must be checked at the chip with the Liberty views.
 .. Printed by scripts/integration_tables.py (clock arrival)
 
 The mean arrival of each clock at the registers, counted from its clock pin,
-is given in the following table from the whole sign-off run on commit b437dfd
-(run 13).
+is given in the following table from the whole sign-off run of release 1.2
+(run 19).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      251 ps 154 ps
-ring_clk 104 ps 66 ps
+clk      244 ps 155 ps
+ring_clk 113 ps 74 ps
 ======== ====== ======
 
 4 Resets
@@ -230,8 +232,8 @@ are pins on M9 straps.
 
 .. Printed by scripts/integration_tables.py (supply pins)
 
-The supply pins of the layout of commit 590d350 are given in the following
-table, with strap centres in um from the west edge.
+The supply pins of the layout of release 1.2 (commit f7353ca) are given in the
+following table, with strap centres in um from the west edge.
 
 === ===== ====== ======= ====== ================================ ===========
 Net Layer Width  Pitch   Straps Centres (um)                     Length
@@ -248,20 +250,20 @@ along their length and not only at the ends of the column.
 
 .. Printed by scripts/integration_tables.py (power)
 
-The power figures of the whole sign-off run on commit b437dfd (run 13) are
-given in the following table, at SS in mode func with the activity of the
-workload run of the testbench.
+The power figures of the whole sign-off run of release 1.2 (run 19) are given
+in the following table, at SS in mode func with the activity of the workload
+run of the testbench.
 
 ============================== =============== ====================================
 Figure                         Value           Note
 ============================== =============== ====================================
-Workload power, total          74.6 mW
-Workload power, standard cells 22.2 mW
+Workload power, total          74.0 mW
+Workload power, standard cells 21.6 mW
 Workload power, SRAMs          52.4 mW         9 SRAMs, typical view plus 3 mW each
-Leakage, total                 2.18 mW         included in the workload power
+Leakage, total                 1.79 mW         included in the workload power
 Leakage, SRAMs                 1.16 mW         typical view
-Static IR drop, VDD            0.88% (5.53 mV) 29% of 3%, leaving 2.12% (13.4 mV)
-Static IR drop, VSS            0.87% (5.48 mV) 29% of 3%, leaving 2.13% (13.4 mV)
+Static IR drop, VDD            0.81% (5.11 mV) 27% of 3%, leaving 2.19% (13.8 mV)
+Static IR drop, VSS            0.86% (5.42 mV) 29% of 3%, leaving 2.14% (13.5 mV)
 ============================== =============== ====================================
 
 The budget of the chip is taken to be the limit per rail of the design
@@ -271,8 +273,13 @@ their drop at the M9 pins of the block within the share that the table
 leaves. The SRAM figures rest on the typical SRAM view and on the planning
 figure per SRAM, so the power and the drop are estimates. The
 activity comes from a simulation without cell delays, which leaves out glitch
-power. SLVT cells are 9.6% of the cells (limit 25%), as measured by make
-measure on the layout of commit 590d350.
+power. SLVT cells are 6.3% of the cells (limit 25%), as measured by make
+measure on the layout of release 1.2.
+
+The sign-off of release 1.2 holds the block to the budgets that release 1.1
+gave the chip, with 2% for the spread between layouts: a static drop of at
+most 0.90% on each rail and a workload power of at most 76.1 mW a copy. The
+chip may therefore count on 2.10% of the 3% for its own drop.
 
 6 Scan and test
 ===============
@@ -284,19 +291,19 @@ ring_clk, and are stitched by place after global placement.
 
 .. Printed by scripts/integration_tables.py (scan chains)
 
-The scan chains of the layout of commit 590d350 are given in the following
-table, traced from scan_in to scan_out through the routed nets.
+The scan chains of the layout of release 1.2 (commit f7353ca) are given in the
+following table, traced from scan_in to scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
 Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 ===== ======== ===== ========== =========== ================== =================
-0     clk      1,814 scan_in[0] scan_out[0] 0                  non-inverting
-1     clk      1,814 scan_in[1] scan_out[1] 0                  non-inverting
-2     clk      1,814 scan_in[2] scan_out[2] 0                  non-inverting
-3     clk      1,814 scan_in[3] scan_out[3] 0                  non-inverting
-4     clk      1,814 scan_in[4] scan_out[4] 0                  non-inverting
-5     clk      1,814 scan_in[5] scan_out[5] 0                  non-inverting
-6     clk      1,814 scan_in[6] scan_out[6] 0                  non-inverting
+0     clk      1,815 scan_in[0] scan_out[0] 0                  inverting
+1     clk      1,815 scan_in[1] scan_out[1] 0                  inverting
+2     clk      1,815 scan_in[2] scan_out[2] 0                  inverting
+3     clk      1,815 scan_in[3] scan_out[3] 0                  inverting
+4     clk      1,815 scan_in[4] scan_out[4] 0                  inverting
+5     clk      1,815 scan_in[5] scan_out[5] 0                  inverting
+6     clk      1,809 scan_in[6] scan_out[6] 0                  inverting
 7     ring_clk 61    scan_in[7] scan_out[7] 0                  inverting
 ===== ======== ===== ========== =========== ================== =================
 
@@ -306,9 +313,9 @@ so a chain inverts once at each flop. A chain of even length is therefore
 non-inverting from scan_in to scan_out and a chain of odd length inverts. The
 table gives the parity after tracing the routed nets, repair buffers included.
 The scan shift simulation (make scan-sim) checks the same rule on the final
-netlist, and it passed among the project checks of run 13 on the layout of
-commit 590d350. A chain joined through n engines inverts when it inverts in
-one engine and n is odd.
+netlist, and it passed among the project checks of runs 18 and 20 on the
+layout of release 1.2. A chain joined through n engines inverts when it
+inverts in one engine and n is odd.
 
 The test controls are used as the following table shows. test_mode is
 static, and in shift both clocks run at 100 MHz.
@@ -332,8 +339,7 @@ run. A capture at 1.0 GHz is not timed.
 ================
 
 make handoff writes the views of the following table into build/handoff from
-the final layout of the current release, which is the ECO layout of release
-1.1 (section 10). None of them is committed. Each timing view is written in a
+the final layout of release 1.2. None of them is committed. Each timing view is written in a
 session with the libraries of one corner alone, from copies of the
 constraints without the driving cells of the ports.
 
@@ -383,25 +389,22 @@ The following limits apply to the figures and views above.
   corner with a 10% derate. SRAM timing, power and IR drop are estimates.
   The kit has no SRAM layout, so the GDS holds the SRAMs as abstracts, and
   DRC and LVS take them as their LEF pins.
-* The DRC of the whole sign-off run of run 13 ran 258 rules of the ASAP7
+* The DRC of the whole sign-off run of run 19 ran 258 rules of the ASAP7
   deck on 95 of the 473 windows of the die, so the other windows are
-  unchecked. Its 48,672 markers lie in 13 rules that stock blocks break too
+  unchecked. Its 50,149 markers lie in 13 rules that stock blocks break too
   and were not judged.
 * The kit has no LVS deck. The same run traced the metal and vias of the GDS
-  to the pins of the cells (no short, no open net of 90,741, all 222 ports
+  to the pins of the cells (no short, no open net of 89,461, all 222 ports
   labelled) and extracted no device.
 * The kit has one set of RC rules, so the two parasitic files differ only in
   their corner.
 * No test patterns were generated, and fault coverage is not known.
-* The block has 84,544 placed cells in release 1.0 and 84,549 in release
-  1.1, at the smallest allowed digit width. The first estimate of 50,000
-  cells was below every unit's synthesized size, and the plan now gives
-  about 84,000.
-* Global routing ends with six gcell edges over the layer reserve by one
-  track each, which detailed routing clears with no violation (run 12).
+* The block has 84,117 placed cells in release 1.2, at the smallest allowed
+  digit width. The first estimate of 50,000 cells was below every unit's
+  synthesized size, and the plan now gives about 84,000.
 * Five mutants survive the sign-off draw of mutants, each for a written reason,
   and each fails a check outside that draw (run 06).
-* Hold at FF keeps 5.9 ps on extracted wires, since the repairs aim at a
+* Hold at FF keeps 7.1 ps on extracted wires, since the repairs aim at a
   5 ps margin and the ECO stage at 2 ps (run 09).
 
 9 Generated tables
@@ -419,13 +422,13 @@ names set to the new runs:
 ::
 
    python3 scripts/integration_tables.py \
-       --layout-run "the layout of commit 590d350" \
-       --signoff-run "the whole sign-off run on commit b437dfd (run 13)"
+       --layout-run "the layout of release 1.2 (commit f7353ca)" \
+       --signoff-run "the whole sign-off run of release 1.2 (run 19)" \
+       --report build/signoff-rec/report.json \
+       --instances build/signoff-rec/power/instances.tsv
 
-The scan chain table of section 10.2 is printed from the ECO layout with
-``--def build/eco1/final/bucket_engine.def --chains build/eco1/eco1.chains
---report build/signoff/bucket_engine_eco1/report.json --instances
-build/signoff/bucket_engine_eco1/power/instances.tsv`` added.
+The scan chain table of section 10.2 was printed at commit 61ba4dd from the
+ECO layout of release 1.1.
 
 10 Changes in release 1.1
 =========================
@@ -442,7 +445,7 @@ Sources of points that can hold the identity must set the flag with release
 
 Ports, pins, outline, power grid, clocks and budgets are those of release
 1.0. The abstract written from the ECO layout equals the 1.0 abstract line
-for line (make eco1-lef-equal). The pin, join, supply pin, power and clock
+for line. The pin, join, supply pin, power and clock
 arrival tables of sections 2 to 5, printed again from the ECO layout and the
 whole sign-off run of release 1.1 (run 16), are the same as for release 1.0.
 The ECO adds seven cells and removes two, beside the point port logic at
@@ -473,17 +476,62 @@ Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 7     ring_clk 61    scan_in[7] scan_out[7] 0                  inverting
 ===== ======== ===== ========== =========== ================== =================
 
-The scan shift simulation passes on all eight chains of the 1.1 netlist with
-the ECO's chain summary (make scan-sim), and fails on chain 0 alone with
-the 1.0 summary (make eco1-scan-sim-bad).
+The scan shift simulation passed on all eight chains of the 1.1 netlist with
+the ECO's chain summary, and failed on chain 0 alone with the 1.0 summary
+(run 15).
 
 10.3 Views
 ----------
 
-make handoff writes the views of section 7 from the ECO layout, with the
-same file names and the same sessions. The GDS, netlist, Liberty at SS and
-FF, SPEF and SDC replace those of release 1.0, and the LEF is equal to it.
-make handoff-check runs the checks of section 7 on them, with the netlist
-proved against the patched RTL. make signoff also writes and checks the
-views of release 1.0, in build/handoff-1.0.
+The views of release 1.1 were written from the ECO layout with the file
+names and sessions of section 7, and checked as section 7 describes, with
+the netlist proved against the patched RTL. They are rebuilt at commit
+61ba4dd.
+
+11 Changes in release 1.2
+=========================
+
+Release 1.2 has the function of release 1.1, now held in the RTL, and was
+implemented again from synthesis in the frozen outline. Integration takes it
+as a new release of every view.
+
+11.1 Unchanged
+--------------
+
+Function, ports and pins are those of release 1.1. The abstract of release
+1.2 equals the committed abstract of release 1.1 byte for byte, which the
+sign-off's rebuilt check compares (run 19), and the pin, join and supply pin
+tables of sections 2 and 5 are the same. The outline, the power grid, the
+clocks and the port budgets are unchanged.
+
+11.2 Changed
+------------
+
+The GDS, the netlist, the SPEF and the Liberty views at SS and FF are new,
+and must replace those of release 1.1. The changes that matter at the chip
+are given in the following table, against the whole sign-off runs of
+releases 1.1 (run 16) and 1.2 (run 19).
+
+=================================== ======================= =======================
+Figure                              Release 1.1             Release 1.2
+=================================== ======================= =======================
+Mean clk arrival, SS and FF         251 ps, 154 ps          244 ps, 155 ps
+Mean ring_clk arrival, SS and FF    104 ps, 66 ps           113 ps, 74 ps
+Workload power                      74.6 mW                 74.0 mW
+Leakage                             2.18 mW                 1.79 mW
+Static drop, VDD and VSS            0.88%, 0.87%            0.81%, 0.86%
+Flops in chains 0 to 6              1,815 in 0, 1,814 else  1,809 in 6, 1,815 else
+Inverting chains among 0 to 6       chain 0                 all seven
+=================================== ======================= =======================
+
+The mean clk arrival is held within 10 ps of release 1.1's by a goal of the
+sign-off configuration, because the chip's tree is balanced against it and
+the port budgets count from it. The ring_clk arrival has no such bound. It
+moved 9 ps later, against a budget of 4 ns at each ring port.
+
+The chains were stitched again by location, so the flops of each chain, their
+order, the chain lengths and the parity all change (section 6). Test patterns
+of release 1.1 do not apply to release 1.2 and must be generated again from
+the 1.2 netlist. A chain joined through several engines inverts when it
+inverts in an odd number of them.
 

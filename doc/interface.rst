@@ -436,4 +436,7 @@ Release Change
 1.1     bit 7 of beat 0 flags a point at infinity (section 3.2). The counter
         snapshot age is corrected to six ring cycles, with no change of logic,
         and this bound holds for release 1.0 as well (section 7.2).
+1.2     no change of function, ports or pins. The block is implemented again
+        from the RTL of release 1.1, so the layout, the timing and parasitic
+        views and the scan chains are new (integration notes, section 10).
 ======= ======================================================================

@@ -203,7 +203,9 @@ runs to a root buffer near the core centre, below which the tree has two
 balanced halves, north and south. Each SRAM clock pin has a buffer
 of its own beside its column, fed from a tree net one or two levels above
 the register leaves, so that the SRAMs arrive close to the flops (224 to
-274 ps against flops at 253 to 278 ps at SS, run 09).
+274 ps against flops at 253 to 278 ps at SS, run 09). Since release 1.2 the
+tree builder may copy a clock gate beside a distant group of its registers,
+which keeps the mean clk arrival within 10 ps of release 1.1's (run 18).
 
 7.2 Resets
 ----------
@@ -414,26 +416,28 @@ Unit benches                              make test-units          multiplier, a
 Scan shift through every chain            make scan-sim            eight chains of the final netlist, and a cut chain that
                                                                    must fail
 Four-state outputs after reset            make xcheck              no unknown control output after reset, RTL and netlist
-Release 1.1 runs, the eleven above and    make eco1-bench          the patched RTL, model and cases. The infinity run sends records at
-infinity                                                           infinity mid-traffic, between two points of a bucket, as the
-                                                                   record that would close a batch, back to back, out of range,
-                                                                   at a flush and in a compute reset
-Release 1.1 testbench on the 1.0 RTL      make eco1-bench-on-1.0   the infinity run must fail at its first record at infinity
-ECO scan shift                            make scan-sim            eight chains of the ECO netlist with the ECO's chain summary,
-                                          eco1-scan-sim-bad        and chain 0 must fail with the 1.0 summary
-ECO layout checks                         make eco1-checks         hand-off views and their checks, LEF equal to 1.0's,
-                                                                   floorplan and scan check, path classes, figures, four-state
+Top-level run infinity                    make test-bench          records at infinity mid-traffic, between two points of a
+                                                                   bucket, as the record that would close a batch, back to
+                                                                   back, out of range, at a flush, in a compute reset, under
+                                                                   output back-pressure, with gaps at the source, in a LIMIT
+                                                                   race (the flag in a field of its own, passed to both model
+                                                                   copies) and during ring resets
+Counter snapshot age                      make test-bench,         six ring cycles: a timed DROPS read in runs drops and
+                                          make test-units          infinity, and every counter read of the ring unit bench
+Faults of the infinity flag               signoff faults           six hand-made faults (stuck at 0 as in release 1.0, stuck at
+                                                                   1, loaded from bit 8, inverted, drop output and DROPS
+                                                                   enable without the flag) must each fail the infinity run
 Protocol models                           make model               both Murphi models
 ========================================= ======================== ===========================================================
 
-14 Release 1.1 ECO
-==================
+14 Point at infinity and release 1.2
+====================================
 
-Release 1.1 adds the infinity flag of the interface specification (section
-3.2) as a functional ECO on the routed database of release 1.0, before fill.
-The RTL, model, case generator and testbench changes are patches in eco/eco1,
-which make applies to copies in build/eco1/src. The 1.0 sources, cases and
-layout stay as they are and are still built and signed off.
+Release 1.1 added the infinity flag of the interface specification (section
+3.2) as a functional ECO on the routed database of release 1.0. Release 1.2
+holds the same function in the RTL, the model, the case generator and the
+testbench, and implements the block again from synthesis in the frozen
+outline.
 
 14.1 Logic
 ----------
@@ -441,61 +445,45 @@ layout stay as they are and are still built and signed off.
 The point port registers bit 7 of beat 0 in infinity_q, on the same enable as
 the bucket index, and holds it to the record's end. The record's drop output
 to the filter becomes (not in range) or infinity, and DROPS counts a record
-that is not in range and not at infinity. No other unit changes. In the 1.0
-netlist the change touches three gates, which the ECO finds from the point
-port's registers:
+that is not in range and not at infinity. No other unit changes. In the
+case format the LIMIT race carries the flag in a field of its own, since bit
+7 of its bucket field marked the race hold before.
 
-========================== ============ ===================================
-Function                   1.0 gate     Release 1.1
-========================== ============ ===================================
-Decision of the filter     AO21 (A1 A2) AO31 with the flag inverted as A3
-Drop event, DROPS enable   NOR2         NOR3 with the flag as C
-Copy of the decision made  AO21 remap   input A1 from a NAND2 of the record
-by synthesis                            end and the flag inverted
-========================== ============ ===================================
-
-The flag needs a scan flop, an inverting load mux (AOI22), an inverter for
-the load enable and an inverter for the flag, so the ECO adds seven cells,
-removes two and rewires one input of a kept cell. The copy of the decision
-was found by the sign-off equivalence check, which failed on 1,487 filter
-registers while only the first AO21 was changed.
-
-14.2 Placement and routing
+14.2 Release 1.1 as an ECO
 --------------------------
 
-flow/eco1.tcl reads the routed 1.0 database (stage 11_eco) and places each
-new cell in the free run of sites nearest to the pins it joins, found from
-the occupied spans of each row, so that no 1.0 cell moves. The flag and its
-mux lie about 10 um north of the point port's range logic, and the three
-gates beside the ones they replace. Every 1.0 cell is marked do-not-touch
-during repair and locked during legalization. The nets whose pins changed are
-routed again incrementally, and the new nets are routed, on the global
-routes of the rest. Timing is then repaired, if needed, on extracted wires at
-both corners with scan_en free, as in the 1.0 ECO stage, and the filler is
-placed as in 1.0.
+In the 1.0 netlist the change touched three gates: the filter's decision
+(AO21 to AO31), the drop event (NOR2 to NOR3) and a copy of the decision that
+synthesis had made, which the sign-off equivalence check found. The ECO
+added seven cells, removed two and moved none, and linked the flag into scan
+chain 0, whose length became odd (runs 15 and 16). Its patches, script and
+configuration stay at commit 61ba4dd, which rebuilds and signs off release
+1.1.
 
-14.3 Clock and scan
--------------------
+14.3 Release 1.2 layout
+-----------------------
 
-The flag is clocked from the clock leaf of the nearest flop of the compute
-clock, which adds one sink to that leaf and leaves the rest of the tree as it
-is. It is linked into the scan chain ahead of that same flop, which is on
-chain 0, so chain 0 grows from 1,814 to 1,815 flops and its inversion parity
-flips (the SDFH flop has only QN). The ECO writes its own chain summary,
-build/eco1/eco1.chains, which the scan shift simulation and the integration
-notes use. Chain 7 is on ring_clk and is never chosen.
+Every stage runs again from synthesis of the 1.2 RTL with the floorplan,
+grid and clock scripts of release 1.0. What the chip already holds is kept
+as follows.
 
-14.4 Frozen check and bounds
-----------------------------
+========================= =====================================================
+Item                      How release 1.2 keeps it
+========================= =====================================================
+Outline                   frozen core in flow/settings.tcl, die area goal
+Pins                      placed from the committed abstract of release 1.1
+                          (views/bucket_engine_1.1.lef), which the sign-off's
+                          rebuilt check compares with the new abstract
+Mean clk arrival          goal band of 10 ps around release 1.1's 250.9 ps at SS
+Static drop, power        goals at 0.90% and 76.1 mW, the figures of release
+                          1.1 with 2% for run-to-run noise
+Scan                      chains stitched again by location; new chain table
+========================= =====================================================
 
-The sign-off configuration of the ECO, signoff/bucket_engine_eco1.toml,
-compares the final layout with the routed 1.0 database that the ECO starts
-from. It keeps ports, pins, pin order, outline, placement and the clock
-tree. Placement counts the two removed gates, and the clock tree counts the
-added sink, so these three cells alone are listed under except. The netlist
-is not kept, because the ECO changes it, and neither are the base layers,
-because the filler and the touched wires change. The goals bound the change
-from its size: at most 12 added cells (seven, with room for a few repair
-buffers), 2 removed, none moved, and 20 rerouted nets (the eleven 1.0 nets
-whose pins changed and the five new ones, with room for neighbours that the
-router moves).
+Two flow changes were needed for this (run 18). The scan enable's setup paths
+are cut in the flow, since they missed by about 100 ps at the clock gates'
+SE pins at 1 GHz, where sign-off times them only in shift mode, and the
+repair stalled on them. The tree builder may copy clock gates beside their
+registers. Without that, gated groups spread over up to 265 um set the
+tree's insertion, and the mean clk arrival came out 15 to 20 ps later than
+in release 1.0 in every trial.
