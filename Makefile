@@ -134,6 +134,20 @@ checks-ci: flow-ci
 	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(FLOW_DIR)/7_scan_stitch.v
 	$(MAKE) xcheck-rtl measure-bad xcheck-bad
 
+# Pin, join, supply, power, clock arrival and scan chain tables of the
+# integration notes, from the final layout and the sign-off run of make signoff
+INTEGRATION_REPORT ?= $(BUILD)/signoff/bucket_engine
+LAYOUT_RUN         ?= the layout of release 1.2 (commit f7353ca)
+SIGNOFF_RUN        ?= the whole sign-off run of release 1.2 (run 19)
+
+.PHONY: integration-tables
+
+integration-tables:
+	$(PYTHON) scripts/integration_tables.py --layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" \
+		--report $(INTEGRATION_REPORT)/report.json --instances $(INTEGRATION_REPORT)/power/instances.tsv \
+		> $(BUILD)/integration_tables.txt
+	@echo "integration-tables: written to $(BUILD)/integration_tables.txt"
+
 # Small layout picture of the README, from the final layout
 .PHONY: picture
 

@@ -416,16 +416,14 @@ summary of the scan stitch, the report of the sign-off run with its
 per-instance power table, and the locked limits. It stops on a missing file
 or on a line that it cannot parse, and warns when the DEF is not the one
 that the sign-off report checked. After the layout or the sign-off run
-changes, the tables are printed again and pasted in place, with the run
-names set to the new runs:
+changes, the tables are printed again into build/integration_tables.txt and
+pasted in place, with the run names set to the new runs:
 
 ::
 
-   python3 scripts/integration_tables.py \
-       --layout-run "the layout of release 1.2 (commit f7353ca)" \
-       --signoff-run "the whole sign-off run of release 1.2 (run 19)" \
-       --report build/signoff-rec/report.json \
-       --instances build/signoff-rec/power/instances.tsv
+   make integration-tables INTEGRATION_REPORT=build/signoff-rec \
+       LAYOUT_RUN="the layout of release 1.2 (commit f7353ca)" \
+       SIGNOFF_RUN="the whole sign-off run of release 1.2 (run 19)"
 
 The scan chain table of section 10.2 was printed at commit 61ba4dd from the
 ECO layout of release 1.1.
