@@ -110,18 +110,21 @@ include tools/checks.mk
 
 .PHONY: signoff
 
-# Every stage is rebuilt to GDS first. The sign-off command and the own checks
-# then all run, even after one of them fails, so that one run shows every miss.
+# Every stage is rebuilt to GDS, and the hand-off views are written, since the
+# sign-off's rebuilt check reads the abstract. The sign-off command and the own
+# checks then all run, even after one of them fails, so that one run shows
+# every miss.
 SIGNOFF_JOBS ?= 8
 
 signoff:
 	$(MAKE) final gds
+	$(MAKE) handoff
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
 	signoff run signoff/bucket_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bucket_engine \
 		> $(BUILD)/signoff/bucket_engine.log 2>&1 || failed="$$failed sign-off"; \
 	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/bucket_engine.log; \
-	for target in handoff handoff-check measure path-classes scan-sim xcheck checks-bad handoff-check-bad; do \
+	for target in handoff-check measure path-classes scan-sim xcheck checks-bad handoff-check-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
