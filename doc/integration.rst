@@ -364,8 +364,10 @@ mode shift. The func views carry setup, hold and clock-to-output arcs on
 scan_in and scan_out as well.
 
 The views are checked against the final layout by make handoff-check, as
-run 08 describes. The following points matter when they are used at the
-top level.
+run 08 describes. Since release 1.2 the netlist is proved against the RTL
+through the stitched netlist of the flow, in two steps (run 19), because
+the tree builder copies clock gates. The following points matter when they
+are used at the top level.
 
 * The reset inputs are bounded by set_max_delay -ignore_clock_latency in
   the written SDC. A Liberty setup arc cannot leave out the latency, so the

@@ -438,5 +438,8 @@ Release Change
         and this bound holds for release 1.0 as well (section 7.2).
 1.2     no change of function, ports or pins. The block is implemented again
         from the RTL of release 1.1, so the layout, the timing and parasitic
-        views and the scan chains are new (integration notes, section 10).
+        views and the scan chains are new (integration notes, section 11).
+        The sign-off holds the static drop at 0.90% a rail and the workload
+        power at 76.1 mW, which leaves the chip 2.10% of the drop (integration
+        notes, section 5).
 ======= ======================================================================

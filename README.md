@@ -52,11 +52,11 @@ compares each figure with release 1.1.
 
 ## Releases
 
-Release 1.2 is the commit that records run 20 (see the git log). It has the
+Release 1.2 is the commit whose fresh clone run 20 records. It has the
 function of release 1.1, with the flag in rtl/point_port.v, and its layout,
 views and scan chains are new. Its figures come from the whole sign-off run
 of run 19, which ended in SIGNOFF PASS (30 checks, rebuilt, goals and faults
-included). Run 20 records the release check from a fresh clone.
+included).
 
 Release 1.1 is commit 61ba4dd, the infinity flag as a functional ECO on the
 routed database of release 1.0, signed off in run 16 and released in run 17.
