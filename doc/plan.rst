@@ -464,8 +464,9 @@ configuration stay at commit 61ba4dd, which rebuilds and signs off release
 -----------------------
 
 Every stage runs again from synthesis of the 1.2 RTL with the floorplan,
-grid and clock scripts of release 1.0. What the chip already holds is kept
-as follows.
+grid and clock scripts of release 1.0, the clock script taking options of
+the layout tool's own tree builder. What the chip already holds is kept as
+follows.
 
 ========================= =====================================================
 Item                      How release 1.2 keeps it

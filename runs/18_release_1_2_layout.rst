@@ -9,7 +9,8 @@ Run 18: release 1.2 implemented again from the RTL
 
 Release 1.2 folds the infinity flag of release 1.1 into the committed
 sources and implements the block again from synthesis, in the frozen outline
-and with the floorplan, grid and clock scripts of release 1.0. The trials
+and with the floorplan, grid and clock scripts of release 1.0, to which the
+changes below were made. The trials
 below were made on 15 cores with the flow at 8 threads, each from synthesis
 to GDS in about six minutes. The final layout is that of commit f7353ca
 (trial V in the table).

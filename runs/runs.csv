@@ -20,3 +20,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 17_release_1_1,61ba4dd,2,release,84549,12033.1,56.6,37.8,0,5.9,6,0,fresh clone: every stage rebuilt with equal netlists; --release PASS (30 checks) on the ECO; make signoff PASS on both levels with the own checks after the sign-off runs were put one after the other; CI passed in 9.4 min
 18_release_1_2_layout,f7353ca,2,layout,84117,12074.7,56.4,37.7,0,7.2,0,0,release 1.2 from synthesis: pins from the 1.1 abstract; scan enable setup cut in the flow; clock gates copied by the tree builder (617); mean clk arrival 239.6 ps by the flow's estimate; seven trials
 19_release_1_2_signoff,4efa640,2,signoff,84117,12074.7,56.7,42.3,0,7.1,0,0,whole sign-off of release 1.2 PASS (30 checks) with rebuilt; goals on drop 0.86% / power 74.0 mW / clk arrival 244.3 ps; faults 6 of 6; figures recorded
+20_release_1_2,3ab6484,2,release,84117,12074.7,56.7,42.3,0,7.1,0,0,fresh clone: every stage rebuilt with equal netlists and DEF; make signoff PASS (31 checks with record) and own checks pass; --release PASS; CI passed in 9.1 min

@@ -52,11 +52,16 @@ compares each figure with release 1.1.
 
 ## Releases
 
-Release 1.2 is the commit whose fresh clone run 20 records. It has the
-function of release 1.1, with the flag in rtl/point_port.v, and its layout,
-views and scan chains are new. Its figures come from the whole sign-off run
-of run 19, which ended in SIGNOFF PASS (30 checks, rebuilt, goals and faults
-included).
+Release 1.2 is commit 3ab6484. It has the function of release 1.1, with the
+flag in rtl/point_port.v, and its layout, views and scan chains are new. Its
+figures come from the whole sign-off run of run 19, which ended in SIGNOFF
+PASS (30 checks, rebuilt, goals and faults included); the layout inputs have
+not changed since. In a fresh clone of commit 3ab6484 with an empty build
+folder, every stage was rebuilt with the same netlists and DEF, `make
+signoff` passed (SIGNOFF PASS with 31 checks, the record check included, and
+the own checks), `signoff run signoff/bucket_engine.toml --release` passed,
+and CI passed in 9 min 7 s (run 20). Later commits change only records and
+documents.
 
 Release 1.1 is commit 61ba4dd, the infinity flag as a functional ECO on the
 routed database of release 1.0, signed off in run 16 and released in run 17.
