@@ -41,7 +41,7 @@ the count of the patched synthesis of release 1.1.
 Each trial is listed in the following table with the figures of the flow's
 own final report (setup at SS and hold at both corners, estimated on
 extracted wires) and the mean clk arrival at the registers at SS. The mean
-arrival was computed with the sign-off helper that the constraints use
+arrival was computed with the sign-off procedure that the constraints use
 (mean_clock_arrival, extracted wires, SS libraries alone). On the 1.0 layout
 it reads 245.8 ps, where the sign-off run read 250.9 ps, so the sign-off
 figure is about 4 ps above it.
