@@ -49,6 +49,18 @@ test-bench:
 	    then echo "PASS $$name"; else echo "FAIL $$name, see $$log"; failed=1; fi; \
 	done; exit $$failed; }
 
+# Share of cycles in which each SRAM is enabled on the workload run, and the
+# workload power that the SRAM clock gates predict
+ACTIVITY_DIR = $(BUILD)/activity
+
+.PHONY: sram-activity
+
+sram-activity:
+	@mkdir -p $(ACTIVITY_DIR)
+	@$(SIM_RUN) -f tb/bucket_engine.f tests/power/sram_activity.sv --top bucket_engine_tb +test=workload +period_ns=1 \
+	    > $(ACTIVITY_DIR)/workload.log 2>&1 || { tail -5 $(ACTIVITY_DIR)/workload.log; echo "sram-activity: the run failed"; exit 1; }
+	$(PYTHON) scripts/sram_activity.py $(ACTIVITY_DIR)/workload.log
+
 test-bench-verilator:
 	@mkdir -p $(BENCH_VERILATOR)
 	verilator --binary --timing -Wno-fatal -j 4 --x-initial unique --x-assign unique \
