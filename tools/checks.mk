@@ -207,3 +207,24 @@ path-classes-bad:
 	@grep -qF "shift_FF.txt: class bk_in has no setup row" $(CHECKS_DIR)/path_classes_bad.log \
 		|| { echo "path-classes-bad: no failure on the missing class"; exit 1; }
 	@echo "path-classes-bad: the bad reports failed as expected"
+
+# -----------------------------------------------------------------------------
+# Slack at the SRAM inputs and at their clock gates' enables
+# -----------------------------------------------------------------------------
+SRAM_INPUTS_DIR ?= $(CHECKS_DIR)/sram_inputs
+SRAM_INPUTS_DB  ?= $(FINAL_DB)
+SRAM_INPUTS_RUN  = THREADS=$(PATH_CLASSES_THREADS) SRAM_INPUTS_DB=$(SRAM_INPUTS_DB) $(PNR_RUN) scripts/sram_inputs.tcl
+
+.PHONY: sram-inputs
+
+sram-inputs:
+	@test -s $(SRAM_INPUTS_DB) || { echo "sram-inputs: no layout $(SRAM_INPUTS_DB)"; exit 1; }
+	@mkdir -p $(SRAM_INPUTS_DIR)
+	@for session in "func SS" "func FF" "shift SS" "shift FF"; do \
+		set -- $$session; name=$(SRAM_INPUTS_DIR)/$$1_$$2; \
+		rm -f $$name.txt; \
+		echo "sram-inputs: $$1 at $$2, log in $$name.log"; \
+		MODE=$$1 CORNER=$$2 SRAM_INPUTS_REPORT=$$name.txt $(SRAM_INPUTS_RUN) > $$name.log 2>&1 \
+			|| { grep -E "^(fail|Error)" $$name.log || tail -5 $$name.log; echo "sram-inputs: $$1 at $$2 failed"; exit 1; }; \
+	done
+	$(PYTHON) scripts/sram_inputs_table.py $(SRAM_INPUTS_DIR)
