@@ -410,84 +410,93 @@ module bucket_engine (
 
     // Bucket memory, then the two batch banks
     sram_256x128 u_bucket_ram0 (
-        .clk        (clk),
-        .enable     (bucket_enable),
-        .write      (bucket_write),
-        .address    (bucket_address),
-        .write_data (bucket_write_data[127:0]),
-        .read_data  (bucket_read_data[127:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bucket_enable),
+        .write       (bucket_write),
+        .address     (bucket_address),
+        .write_data  (bucket_write_data[127:0]),
+        .read_data   (bucket_read_data[127:0])
     );
 
     sram_256x128 u_bucket_ram1 (
-        .clk        (clk),
-        .enable     (bucket_enable),
-        .write      (bucket_write),
-        .address    (bucket_address),
-        .write_data (bucket_write_data[255:128]),
-        .read_data  (bucket_read_data[255:128])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bucket_enable),
+        .write       (bucket_write),
+        .address     (bucket_address),
+        .write_data  (bucket_write_data[255:128]),
+        .read_data   (bucket_read_data[255:128])
     );
 
     sram_256x128 u_bucket_ram2 (
-        .clk        (clk),
-        .enable     (bucket_enable),
-        .write      (bucket_write),
-        .address    (bucket_address),
-        .write_data (bucket_write_data[383:256]),
-        .read_data  (bucket_read_data[383:256])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bucket_enable),
+        .write       (bucket_write),
+        .address     (bucket_address),
+        .write_data  (bucket_write_data[383:256]),
+        .read_data   (bucket_read_data[383:256])
     );
 
     sram_256x128 u_bank0_ram0 (
-        .clk        (clk),
-        .enable     (bank0_enable[0]),
-        .write      (bank0_write),
-        .address    (bank0_address),
-        .write_data (bank0_write_data[127:0]),
-        .read_data  (bank0_read_data[127:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank0_enable[0]),
+        .write       (bank0_write),
+        .address     (bank0_address),
+        .write_data  (bank0_write_data[127:0]),
+        .read_data   (bank0_read_data[127:0])
     );
 
     sram_256x128 u_bank0_ram1 (
-        .clk        (clk),
-        .enable     (bank0_enable[1]),
-        .write      (bank0_write),
-        .address    (bank0_address),
-        .write_data (bank0_write_data[255:128]),
-        .read_data  (bank0_read_data[255:128])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank0_enable[1]),
+        .write       (bank0_write),
+        .address     (bank0_address),
+        .write_data  (bank0_write_data[255:128]),
+        .read_data   (bank0_read_data[255:128])
     );
 
     sram_256x128 u_bank0_ram2 (
-        .clk        (clk),
-        .enable     (bank0_enable[2]),
-        .write      (bank0_write),
-        .address    (bank0_address),
-        .write_data (bank0_write_data[383:256]),
-        .read_data  (bank0_read_data[383:256])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank0_enable[2]),
+        .write       (bank0_write),
+        .address     (bank0_address),
+        .write_data  (bank0_write_data[383:256]),
+        .read_data   (bank0_read_data[383:256])
     );
 
     sram_256x128 u_bank1_ram0 (
-        .clk        (clk),
-        .enable     (bank1_enable[0]),
-        .write      (bank1_write),
-        .address    (bank1_address),
-        .write_data (bank1_write_data[127:0]),
-        .read_data  (bank1_read_data[127:0])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank1_enable[0]),
+        .write       (bank1_write),
+        .address     (bank1_address),
+        .write_data  (bank1_write_data[127:0]),
+        .read_data   (bank1_read_data[127:0])
     );
 
     sram_256x128 u_bank1_ram1 (
-        .clk        (clk),
-        .enable     (bank1_enable[1]),
-        .write      (bank1_write),
-        .address    (bank1_address),
-        .write_data (bank1_write_data[255:128]),
-        .read_data  (bank1_read_data[255:128])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank1_enable[1]),
+        .write       (bank1_write),
+        .address     (bank1_address),
+        .write_data  (bank1_write_data[255:128]),
+        .read_data   (bank1_read_data[255:128])
     );
 
     sram_256x128 u_bank1_ram2 (
-        .clk        (clk),
-        .enable     (bank1_enable[2]),
-        .write      (bank1_write),
-        .address    (bank1_address),
-        .write_data (bank1_write_data[383:256]),
-        .read_data  (bank1_read_data[383:256])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .enable      (bank1_enable[2]),
+        .write       (bank1_write),
+        .address     (bank1_address),
+        .write_data  (bank1_write_data[383:256]),
+        .read_data   (bank1_read_data[383:256])
     );
 
     // -------------------------------------------------------------------------
