@@ -170,7 +170,7 @@ xcheck-bad:
 		|| { echo "xcheck-bad: no unknown pt_ready"; tail -20 $(XCHECK_DIR)/bad.log; exit 1; }
 	@echo "xcheck-bad: the stand-in failed as expected"
 
-checks-bad: measure-bad scan-sim-bad xcheck-bad path-classes-bad
+checks-bad: measure-bad scan-sim-bad xcheck-bad path-classes-bad sram-gates-bad
 
 # -----------------------------------------------------------------------------
 # Worst path of each timing class
@@ -228,3 +228,44 @@ sram-inputs:
 			|| { grep -E "^(fail|Error)" $$name.log || tail -5 $$name.log; echo "sram-inputs: $$1 at $$2 failed"; exit 1; }; \
 	done
 	$(PYTHON) scripts/sram_inputs_table.py $(SRAM_INPUTS_DIR)
+
+# -----------------------------------------------------------------------------
+# SRAM clock gates, one per macro
+# -----------------------------------------------------------------------------
+SRAM_GATES_DB     ?= $(FINAL_DB)
+SRAM_GATES_REPORT  = $(CHECKS_DIR)/sram_gates.txt
+SRAM_GATES_RUN     = THREADS=2 SRAM_GATES_DB=$(SRAM_GATES_DB) $(PNR_RUN) scripts/sram_gates.tcl
+
+.PHONY: sram-gates sram-gates-bad
+
+sram-gates:
+	@test -s $(SRAM_GATES_DB) || { echo "sram-gates: no layout $(SRAM_GATES_DB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@rm -f $(SRAM_GATES_REPORT)
+	@SRAM_GATES_EDIT= SRAM_GATES_REPORT=$(SRAM_GATES_REPORT) $(SRAM_GATES_RUN) > $(SRAM_GATES_REPORT:.txt=.log) 2>&1; status=$$?; \
+	test -s $(SRAM_GATES_REPORT) || { tail -20 $(SRAM_GATES_REPORT:.txt=.log); echo "sram-gates: no report $(SRAM_GATES_REPORT)"; exit 1; }; \
+	cat $(SRAM_GATES_REPORT); \
+	if [ $$status -ne 0 ]; then echo "sram-gates: failed on $(SRAM_GATES_DB)"; exit 1; fi
+
+# Each edit is applied to the loaded layout before the check, which must then
+# fail with the message of that edit.
+SRAM_GATES_BAD = \
+	"pin_past_gate|u_bank0_ram1.u_macro: clock pin traces back to port clk, not to a clock gate" \
+	"shared_gate|u_bucket_ram0.u_macro: gated clock also reaches u_bucket_ram1.u_macro/clk"
+
+sram-gates-bad:
+	@test -s $(SRAM_GATES_DB) || { echo "sram-gates-bad: no layout $(SRAM_GATES_DB)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(SRAM_GATES_BAD); do \
+		edit=$${case%%|*}; expected=$${case#*|}; report=$(CHECKS_DIR)/sram_gates_$$edit.txt; \
+		rm -f $$report; \
+		if SRAM_GATES_EDIT=tests/cases/sram_gates_bad/$$edit.tcl SRAM_GATES_REPORT=$$report \
+			$(SRAM_GATES_RUN) > $${report%.txt}.log 2>&1; then \
+			echo "sram-gates-bad: $$edit passed"; exit 1; \
+		fi; \
+		echo "sram-gates-bad: $$edit"; \
+		grep "^fail" $$report 2> /dev/null; \
+		grep -qF "$$expected" $$report 2> /dev/null \
+			|| { tail -20 $${report%.txt}.log; echo "sram-gates-bad: $$edit gave no failure '$$expected'"; exit 1; }; \
+	done
+	@echo "sram-gates-bad: both edits failed as expected"
