@@ -11,17 +11,27 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # -----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well ahead of the flops. They are taken off here and hung on the register
-# tree once it stands.
-set sram_clock_nets [dict create]
+# The tree builder would copy the gates or put each on a tree of its own,
+# clocked well ahead of the flops. Each gate is found as the driver of its
+# macro's clock pin and taken off here, then hung on the register tree once
+# it stands.
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm $sram_clock_pin]
-    dict set sram_clock_nets [$inst getName] [[$pin getNet] getName]
-    disconnect_pin [[$pin getNet] getName] [$inst getName]/$sram_clock_pin
+    set gate_net [[$inst findITerm $sram_clock_pin] getNet]
+    set driver [$gate_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        error "Clock tree: the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    if {[llength [$gate_net getITerms]] != 2} {
+        error "Clock tree: the gate of [$inst getName] drives more than its macro"
+    }
+    set gate [$driver getInst]
+    set clock_net [[$gate findITerm CLK] getNet]
+    dict set sram_gates [$inst getName] [list [$gate getName] [$clock_net getName]]
+    disconnect_pin [$clock_net getName] [$gate getName]/CLK
 }
 
 # -----------------------------------------------------------------------------
@@ -55,7 +65,7 @@ clock_tree_synthesis \
     {*}$clock_tree_tool_options
 
 # -----------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
+# SRAM clock gates onto the register tree
 # -----------------------------------------------------------------------------
 # Nets of the tree below a clock net, through its buffers and inverters but
 # not through clock gates, as {net depth}
@@ -80,13 +90,14 @@ proc tree_nets {root} {
     return $found
 }
 
-# Each SRAM gets a buffer of its own in the rows beside its column, fed from
-# the nearest net one or two levels above the register leaves. Its clock then
-# arrives with the flops' and not behind a long leaf wire.
+# Each gate is placed in the rows beside its column, level with the macro's
+# clock pin, and fed from the nearest net one or two levels above the
+# register leaves. Its macro then sees the clock with the flops and not
+# behind a long leaf wire.
 set core_middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set west_edge [expr {[$core xMin] / double($dbu)}]
 set east_edge [expr {[$core xMax] / double($dbu)}]
-dict for {name net_name} $sram_clock_nets {
+dict for {name gate_entry} $sram_gates {
     set box [[$block findInst $name] getBBox]
     if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_middle} {
         set west_edge [expr {max($west_edge, [$box xMax] / double($dbu))}]
@@ -95,9 +106,14 @@ dict for {name net_name} $sram_clock_nets {
     }
 }
 
-set clock_buffer [lindex $clock_buffers 0]
-dict for {name net_name} $sram_clock_nets {
+set gate_master [[ord::get_db] findMaster $sram_clock_gate]
+if {$gate_master eq "NULL"} {
+    error "Clock tree: no cell $sram_clock_gate"
+}
+dict for {name gate_entry} $sram_gates {
+    lassign $gate_entry gate_name clock_net_name
     set inst [$block findInst $name]
+    set gate [$block findInst $gate_name]
     set box  [$inst getBBox]
     lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found pin_x pin_y
     if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $core_middle} {
@@ -107,14 +123,13 @@ dict for {name net_name} $sram_clock_nets {
     }
     set y [expr {$pin_y / double($dbu)}]
 
-    set nets [tree_nets [$block findNet $net_name]]
+    set nets [tree_nets [$block findNet $clock_net_name]]
     set leaf_depth [tcl::mathfunc::max {*}[lmap entry $nets {lindex $entry 1}]]
     set best ""
     set best_distance 1e30
     foreach entry $nets {
         lassign $entry net depth
         if {$depth < $leaf_depth - 2 || $depth >= $leaf_depth} continue
-        if {[string match sram_clock* [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         lassign [$driver getAvgXY] found driver_x driver_y
@@ -125,14 +140,14 @@ dict for {name net_name} $sram_clock_nets {
         }
     }
     if {$best eq ""} {
-        error "Clock tree: no net of the register tree under $net_name for $name"
+        error "Clock tree: no net of the register tree under $clock_net_name for $name"
     }
 
-    connect_pin [$best getName] $name/$sram_clock_pin
-    set buffer_name "sram_clock_[string map {. _} [lindex [split $name .] 0]]"
-    insert_buffer -buffer_cell $clock_buffer -load_pins [list $name/$sram_clock_pin] \
-        -location [list $x $y] -buffer_name $buffer_name -net_name $buffer_name
-    puts [format "SRAM clock: %s from %s, %.1f um away" $name [$best getName] $best_distance]
+    $gate swapMaster $gate_master
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $gate setPlacementStatus PLACED
+    connect_pin [$best getName] $gate_name/CLK
+    puts [format "SRAM clock: %s through %s from %s, %.1f um away" $name $gate_name [$best getName] $best_distance]
 }
 
 # -----------------------------------------------------------------------------
@@ -155,6 +170,14 @@ report_clock_latency
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# The repairs treat the gates as clock cells, so their size must stand.
+dict for {name gate_entry} $sram_gates {
+    set master [[[$block findInst [lindex $gate_entry 0]] getMaster] getName]
+    if {$master ne $sram_clock_gate} {
+        error "Clock tree: the gate of $name became $master"
+    }
+}
 
 detailed_placement
 check_placement

@@ -138,6 +138,10 @@ set clock_max_skew     40
 set clock_max_slew     55
 set sram_clock_pin     clk
 
+# Each SRAM's clock gate drives its macro's 25 fF clock pin and the wire that
+# crosses the column, within the tree's slew target.
+set sram_clock_gate    ICGx8DC_ASAP7_75t_L
+
 # Sign-off times hold at FF on extracted wires. The margin covers the usual
 # gap between those and the estimates that the repairs see, which is under
 # 1 ps at the median on scan paths (run 09). Rarer wider gaps are left to
