@@ -95,8 +95,6 @@ foreach inst [$block getInsts] {
     }
     if {[string first . $name] >= 0} {
         set prefix "inside units"
-    } elseif {[string match sram_clock* $name]} {
-        set prefix sram_clock
     } else {
         set prefix [string trimright [regsub {[0-9].*$} $name {}] _]
     }

@@ -121,6 +121,7 @@ set quotient      {u_mul%d\.g_slice\[[0-9]+\]\.g_copy\.quotient_copy_slice_q\[[0
 set west_srams    {u_bank[01]_ram[0-2]\.u_macro}
 set east_srams    {u_bucket_ram[0-2]\.u_macro}
 set capture       {u_memory_arbiter\.g_group\[[0-9]+\]\.(job|compute|bucket)_bits\[[0-9]+\]\$.*}
+set sram_gates    {u_(bank[01]|bucket)_ram[0-2]\.u_clock_gate\.u_cell}
 
 # Inverter step
 set decision      {u_inverter\.(apply_(u|v|x1|x2)_[a-z]+|keep_(u|v|x1|x2))\$.*}
@@ -132,6 +133,18 @@ set command_held  {u_ring_node\.u_command\.held_(limit\[[0-9]+\]|flush)\$.*}
 set command_taken {u_ring_node\.u_command\.command_(limit\[[0-9]+\]|flush)\$.*}
 set snapshot      {u_ring_node\.u_snapshot\.buffer_(zero|one)\[[0-9]+\]\$.*}
 set no_hold       "no hold check, set_false_path -hold across the clocks and from the reset ports"
+
+# Every data and control input of the nine SRAM macros
+proc sram_input_pins {} {
+    set found {}
+    foreach pattern {ce_in we_in addr_in* wd_in*} {
+        lappend found {*}[get_pins -quiet -of_objects [cells {u_(bank[01]|bucket)_ram[0-2]\.u_macro}] -filter "lib_pin_name =~ $pattern"]
+    }
+    if {[llength $found] != 9 * (1 + 1 + 8 + 128)} {
+        error "expected [expr {9 * 138}] SRAM input pins, found [llength $found]"
+    }
+    return $found
+}
 
 # Snapshot payload ends at every ring_clk register
 set ring_data_pins [get_pins -quiet -of_objects [all_registers -clock ring_clk] -filter "lib_pin_name == D"]
@@ -153,6 +166,8 @@ set classes [list \
     quotient_mul1     {}                                        [pins [format $quotient 1] D]             {} \
     sram_west         [cells $west_srams]                       [pins $capture D]                         {} \
     sram_east         [cells $east_srams]                       [pins $capture D]                         {} \
+    sram_inputs       {}                                        [sram_input_pins]                         {} \
+    sram_gate_enable  {}                                        [pins $sram_gates ENA]                    {} \
     inverter_decision [cells $decision]                         [pins $gcd_operands D]                    {} \
     pt_in             [ports {pt_valid pt_data[*]}]             {}                                        {} \
     pt_out            {}                                        [ports pt_ready]                          {} \
