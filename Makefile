@@ -136,7 +136,7 @@ signoff:
 	signoff run signoff/bucket_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bucket_engine \
 		> $(BUILD)/signoff/bucket_engine.log 2>&1 || failed="$$failed sign-off"; \
 	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/bucket_engine.log; \
-	for target in handoff-check measure path-classes scan-sim xcheck checks-bad handoff-check-bad; do \
+	for target in handoff-check measure path-classes sram-inputs sram-gates scan-sim xcheck checks-bad handoff-check-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
@@ -148,6 +148,7 @@ signoff:
 checks-ci: flow-ci
 	$(MAKE) scan-sim scan-sim-bad SCAN_NETLIST=$(FLOW_DIR)/7_scan_stitch.v
 	$(MAKE) xcheck-rtl measure-bad xcheck-bad
+	$(MAKE) sram-gates sram-gates-bad SRAM_GATES_DB=$(FLOW_DIR)/7_scan_stitch.odb
 
 # Pin, join, supply, power, clock arrival and scan chain tables of the
 # integration notes, from the final layout and the sign-off run of make signoff

@@ -69,7 +69,7 @@ from   = ["u_ring_node.u_snapshot.buffer_one", "u_ring_node.u_snapshot.buffer_ze
 reason = "snapshot buffers written only while the ring side selects the other one, selected by the synchronized buffer index"
 
 # =============================================================================
-# Release 1.2 against what integration holds from release 1.1
+# Release 1.3 against what integration holds from release 1.1
 # =============================================================================
 
 # Pins and outline: the abstract must equal that of release 1.1
@@ -77,16 +77,19 @@ reason = "snapshot buffers written only while the ring side selects the other on
 committed = "views/bucket_engine_1.1.lef"
 built     = "build/handoff/bucket_engine.lef"
 
-# Budgets given to the chip with release 1.1: a static drop of 0.88% on each
-# rail and 74.6 mW of workload power, each with 2% for run-to-run noise. A
-# limit of the locked file cannot be set again, so the tighter drop is a goal.
+# The static drop given to the chip with release 1.1, 0.88% on each rail with
+# 2% for run-to-run noise. A limit of the locked file cannot be set again, so
+# the tighter drop is a goal.
 [[goal]]
 figure = "ir_drop_pct"
 max    = 0.90
 
+# Workload power predicted for the SRAM clock gates, 50.10 mW, with 2% for
+# run-to-run noise. Release 1.2 gave 74.0 mW, of which 24.2 mW were SRAM
+# clock pins toggling in every cycle.
 [[goal]]
 figure = "power_mw"
-max    = 76.1
+max    = 51.1
 
 # The chip's tree is balanced against the mean clk arrival of release 1.1
 # (250.9 ps at SS), and the port budgets count from it.
