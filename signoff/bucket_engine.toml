@@ -126,3 +126,23 @@ fails = "bench:run/test=infinity"
 [[fault]]
 patch = "tests/faults/drops_enable_without_flag.patch"
 fails = "bench:run/test=infinity"
+
+# =============================================================================
+# Faults of the SRAM clock gates
+# =============================================================================
+# The function is that of an ungated SRAM, so the top-level testbench cannot
+# see these. Each must fail the wrapper's unit bench.
+[[fault]]
+patch   = "tests/faults/sram_gate_ungated.patch"
+command = "make test-unit-sram_gating"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/sram_gate_test_enable_low.patch"
+command = "make test-unit-sram_gating"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/sram_gate_enable_high.patch"
+command = "make test-unit-sram_gating"
+says    = "BENCH FAIL"
