@@ -125,7 +125,9 @@ Bank 0           u_bank0_ram0..2        entry, field          x2, y2, dx (later 
 Bank 1           u_bank1_ram0..2        entry, field          as bank 0
 ================ ====================== ===================== ==========================================
 
-Each memory has one port. The fill path, the first-point store and the
+Each memory has one port. The SRAM's clock is gated by its own enable (since
+release 1.3), so that its clock pin toggles only in the cycles that access it.
+The fill path, the first-point store and the
 deferral copy take priority over the compute, which then stalls. Read data is
 captured by requester, in one register for the compute, one for the store
 and copy jobs and one for the bucket memory. The capture registers run on
@@ -200,10 +202,10 @@ synchronizers. The counters, the next limit and the flush state cross back
 as a snapshot that a free-running handshake renews and holds while the ring
 side samples it. The clock enters on the west edge above mid-height and
 runs to a root buffer near the core centre, below which the tree has two
-balanced halves, north and south. Each SRAM clock pin has a buffer
-of its own beside its column, fed from a tree net one or two levels above
-the register leaves, so that the SRAMs arrive close to the flops (224 to
-274 ps against flops at 253 to 278 ps at SS, run 09). Since release 1.2 the
+balanced halves, north and south. Each SRAM clock pin has a clock gate of
+its own beside its column (a buffer before release 1.3), fed from a tree net
+one or two levels above the register leaves, so that the SRAMs arrive close
+to the flops (224 to 274 ps against flops at 253 to 278 ps at SS, run 09). Since release 1.2 the
 tree builder may copy a clock gate beside a distant group of its registers,
 which keeps the mean clk arrival within 10 ps of release 1.1's (run 18).
 
@@ -241,7 +243,10 @@ ring_rst_n   4 ring_clk             2 synchronizer cycles, 1 cycle of reset, 1 f
 
 In mode func both clocks run at their periods and test_mode and scan_en are
 0. In mode shift both clocks run at 100 MHz, scan_en and test_mode are 1,
-clock gates pass the clock, and the reset synchronizers are bypassed. Scan is
+clock gates pass the clock, and the reset synchronizers are bypassed. The
+SRAM clock gates are open in shift too, so each SRAM is clocked in every
+shift cycle and writes wherever its shifting inputs select a write. In
+capture they follow the functional enables. Scan is
 full, with eight chains running north to south, chains 0 to 6 on clk and
 chain 7 on ring_clk, stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage.
@@ -427,6 +432,18 @@ Counter snapshot age                      make test-bench,         six ring cycl
 Faults of the infinity flag               signoff faults           six hand-made faults (stuck at 0 as in release 1.0, stuck at
                                                                    1, loaded from bit 8, inverted, drop output and DROPS
                                                                    enable without the flag) must each fail the infinity run
+SRAM clock gate unit bench                make test-units          the macro clock of one wrapper rises exactly in the cycles
+                                                                   with enable or test_enable high and never off a clk edge,
+                                                                   and reads match an ungated macro, at enable shares of 1.5%,
+                                                                   50% and 100% and in shift
+Faults of the SRAM clock gates            signoff faults           an ungated macro, a gate with test_enable tied low and one
+                                                                   always open must each fail the SRAM clock gate unit bench
+SRAM clock gate structure                 make sram-gates,         one gate per SRAM on the placed (CI) and final layouts,
+                                          make sram-gates-bad      driving that clock pin alone, its enable and ce_in from one
+                                                                   driver; a pin hung past its gate and two SRAMs on one gate
+                                                                   must fail
+SRAM input slack                          make sram-inputs,        setup and hold at every SRAM input pin and gate enable, both
+                                          make path-classes        modes, SS and FF
 Protocol models                           make model               both Murphi models
 ========================================= ======================== ===========================================================
 
