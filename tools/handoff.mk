@@ -206,8 +206,10 @@ handoff-check-netlist:
 	if [ -n "$$failed" ]; then echo "handoff-check-netlist: failed:$$failed"; exit 1; fi
 
 # Two outputs trade drivers in a copy, and a scan link is cut in another. The
-# proof against the stitched netlist names the swapped output, though with
-# copies of clock gates it ends as INCONCLUSIVE, not NOT-EQUIVALENT.
+# proof against the stitched netlist names both swapped outputs in its
+# diagnosis, though with copies of clock gates it ends as INCONCLUSIVE, not
+# NOT-EQUIVALENT. The verdict line names one of them or neither, depending on
+# the layout, so the diagnosis is read.
 handoff-check-netlist-bad:
 	@test -s $(HANDOFF_NETLIST) || { echo "handoff-check-netlist-bad: no netlist $(HANDOFF_NETLIST)"; exit 1; }
 	@mkdir -p $(HANDOFF_CHECK_DIR)
@@ -217,7 +219,8 @@ handoff-check-netlist-bad:
 		echo "handoff-check-netlist-bad: the swapped netlist was proved equal"; exit 1; \
 	fi
 	@grep -h "Found difference for PO" $(HANDOFF_CHECK_DIR)/eqcheck_handoff_bad/eqcheck.log | cut -c1-160 || true
-	$(call expect_failures,handoff-check-netlist-bad,$(HANDOFF_CHECK_DIR)/netlist_proof_bad.log,"bk_valid differs")
+	$(call expect_failures,handoff-check-netlist-bad,$(HANDOFF_CHECK_DIR)/eqcheck_handoff_bad/eqcheck.log,\
+		"registers paired by name or behaviour (2): bk_valid")
 	@$(MAKE) --no-print-directory scan-sim-bad SCAN_NETLIST=$(HANDOFF_NETLIST)
 
 # -----------------------------------------------------------------------------
