@@ -416,10 +416,11 @@ def read_power(path, instances_path, limits_path):
 
     # SRAM power and leakage by instance
     planning = limits.get("power", {}).get("macro_mw", {})
-    srams = {"count": 0, "liberty_mw": 0.0, "planning_mw": 0.0, "leakage_mw": 0.0}
+    srams = {"count": 0, "liberty_mw": 0.0, "planning_mw": 0.0, "leakage_mw": 0.0, "internal_mw": 0.0,
+             "switching_mw": 0.0}
     with open_input(instances_path) as lines:
         header = lines.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or not {"leakage_w", "total_w"} <= set(header):
+        if header[:2] != ["instance", "cell"] or not {"internal_w", "switching_w", "leakage_w", "total_w"} <= set(header):
             fail(f"{instances_path}: unexpected header {header}")
         for number, line in enumerate(lines, 2):
             fields = dict(zip(header, line.rstrip("\n").split("\t")))
@@ -430,6 +431,8 @@ def read_power(path, instances_path, limits_path):
             srams["count"] += 1
             srams["liberty_mw"] += float(fields["total_w"]) * 1e3
             srams["leakage_mw"] += float(fields["leakage_w"]) * 1e3
+            srams["internal_mw"] += float(fields["internal_w"]) * 1e3
+            srams["switching_mw"] += float(fields["switching_w"]) * 1e3
             srams["planning_mw"] += planning[fields["cell"]]
     if not srams["count"]:
         fail(f"{instances_path}: no rows of {', '.join(planning) or 'any SRAM'}")
@@ -447,12 +450,14 @@ def power_rows(figures, drops, srams):
     macros = figures["macro_power_mw"]
     each = srams["planning_mw"] / srams["count"]
     rows = [
-        ("Workload power, total", f"{total:.1f} mW", ""),
+        ("Workload power, total", f"{total:.1f} mW", f"{total * 64 / 1000:.2f} W for 64 copies"),
         ("Workload power, standard cells", f"{total - macros:.1f} mW", ""),
-        ("Workload power, SRAMs", f"{macros:.1f} mW",
-         f"{srams['count']} SRAMs, typical view plus {each:g} mW each"),
+        ("Workload power, SRAMs", f"{macros:.1f} mW", f"{srams['count']} SRAMs, the four rows below"),
+        ("SRAMs, planning figure", f"{srams['planning_mw']:.1f} mW", f"{each:g} mW each"),
+        ("SRAMs, clock pins", f"{srams['internal_mw']:.2f} mW", "typical view, internal power"),
+        ("SRAMs, output nets", f"{srams['switching_mw']:.2f} mW", "switching power of the read data"),
+        ("SRAMs, leakage", f"{srams['leakage_mw']:.2f} mW", "typical view"),
         ("Leakage, total", f"{figures['leakage_power_mw']:.2f} mW", "included in the workload power"),
-        ("Leakage, SRAMs", f"{srams['leakage_mw']:.2f} mW", "typical view"),
     ]
     for rail, (percent, limit, millivolts) in sorted(drops.items()):
         supply = millivolts / percent * 100
