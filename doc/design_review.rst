@@ -225,3 +225,47 @@ which are run at its commit (61ba4dd) and left the tree in release 1.2.
        stripped in a copy of the testbench, the run fails at the first such
        race (930 mismatches, the first a wrong record beat after script line
        1033). Model test test_infinity_limit_race.
+   * - REL13-1
+     - The +528 ps quoted for the SRAM enables was the read class
+       sram_west, from the macros to the capture registers, and no record
+       gave the slack at ce_in. A gate clocked about 35 ps ahead of the
+       macro pin needs 60 to 90 ps of enable setup at SS against 50 ps at
+       ce_in, so its enable must arrive 45 to 75 ps earlier than ce_in's,
+       where the block's worst path has +37.7 ps.
+     - high
+     - The slack at every SRAM input of release 1.2 was read before the RTL
+       change. Every ce_in had at least 295.6 ps at SS, so the enables stay
+       combinational and each gate is fed near the leaves. make path-classes
+       has classes ending at the SRAM inputs and at the gates' enables.
+     - Run 21 (release 1.2: ce_in +295.6 ps setup at SS, +24.2 ps hold at
+       FF). Release 1.3 layout (run 22): sram_inputs +85.1 ps setup at SS and
+       +18.8 ps hold at FF, sram_gate_enable +130.3 ps and +79.2 ps, in both
+       modes; whole sign-off run (run 23).
+   * - REL13-2
+     - Without a test enable input on the wrapper the gate's SE is a
+       constant. Tied to 0 it leaves the SRAMs unclocked in scan shift, tied
+       to 1 it defeats the gating.
+     - medium
+     - The wrapper has a test_enable input, connected to scan_en at all nine
+       instances.
+     - SRAM clock gate unit bench in shift and capture (make test-units);
+       faults sram_gate_test_enable_low, sram_gate_enable_high and
+       sram_gate_ungated of the sign-off configuration, each caught by that
+       bench (9 of 9 faults, run 23); make scan-sim and make xcheck on the
+       1.3 netlist; make sram-gates traces every SE to scan_en.
+   * - REL13-3
+     - CI's flow stops at placement, before the clock tree script moves,
+       sizes and feeds the gates. A script that hangs an SRAM pin on a tree
+       net past its gate, or two bucket SRAMs (which share one enable) on
+       one gate, would pass every check but the power goal. Comparing net
+       names would reject a correct layout, since repairs buffer the SRAM
+       inputs.
+     - medium
+     - A structural check (make sram-gates) requires one gate per SRAM
+       driving that clock pin alone through buffers at most, and traces the
+       gate's enable and ce_in through buffers and inverter pairs to one
+       driver. It runs on the placed layout in CI and on the final one in
+       make signoff.
+     - make sram-gates on the placed and final 1.3 layouts (9 SRAMs behind 9
+       gates); make sram-gates-bad, in which a clock pin moved past its gate
+       and two SRAMs on one gate each fail (runs 22 and 24).

@@ -11,16 +11,17 @@ The bucket engine is one of the 64 engines in the column of the multi-scalar
 multiplication unit, between the point-distribution network on the west and
 the bucket-reduction unit on the east. It is one flat ASAP7 macro with nine
 fakeram_256x128 SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C, 5% OCV).
-These notes describe release 1.2, whose layout was built at commit f7353ca
-and signed off by the whole sign-off run of run 19. Section 11 lists what
-changed for integration since release 1.1. The tables printed by the
+These notes describe release 1.3, whose layout was built at commit 86b1df1
+and signed off by the whole sign-off run of run 23. Section 12 lists what
+changed for integration since release 1.2, and sections 10 and 11 what
+changed in the releases before. The tables printed by the
 generator described under Generated tables carry a comment saying so in the
 source of this document.
 
 1 Outline and placement
 =======================
 
-In the layout of release 1.2 the block is 108.918 um wide and
+In the layout of release 1.3 the block is 108.918 um wide and
 423.36 um tall, with its core 2.16 um inside each edge (104.598 x 419.04 um).
 It is placed in orientation N in all 64 engines. The point port then faces
 west, the bucket port faces east, and the ring enters on the north edge and
@@ -45,7 +46,7 @@ for this channel.
 
 .. Printed by scripts/integration_tables.py (pins)
 
-The signal pins of the layout of release 1.2 (commit f7353ca) are listed by
+The signal pins of the layout of release 1.3 (commit 86b1df1) are listed by
 edge in the following table. Positions are pin centres along the edge, in um
 from the south-west corner of the block.
 
@@ -88,8 +89,8 @@ are the ends of the ring and of the chains at the chip.
 .. Printed by scripts/integration_tables.py (joins)
 
 The ports that meet between an engine and the engine south of it are given in
-the following table, with x ranges from the layout of release 1.2 (commit
-f7353ca).
+the following table, with x ranges from the layout of release 1.3 (commit
+86b1df1).
 
 ======================== ================== ======================== ================== ===================
 South port, engine above x (um)             North port, engine below x (um)             Largest offset (um)
@@ -100,7 +101,7 @@ scan_out[6:0]            106.860 to 108.108 scan_in[6:0]             106.860 to 
 scan_out[7]              0.780 to 0.780     scan_in[7]               0.780 to 0.780     0.000
 ======================== ================== ======================== ================== ===================
 
-In the layout of release 1.2 (commit f7353ca), no south pin shares its x
+In the layout of release 1.3 (commit 86b1df1), no south pin shares its x
 position with a north pin of another signal.
 
 3 Clocks
@@ -159,14 +160,14 @@ engines, and must be checked at the chip with the Liberty views.
 .. Printed by scripts/integration_tables.py (clock arrival)
 
 The mean arrival of each clock at the registers, counted from its clock pin,
-is given in the following table from the whole sign-off run of release 1.2
-(run 19).
+is given in the following table from the whole sign-off run of release 1.3
+(run 23).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      244 ps 155 ps
-ring_clk 113 ps 74 ps
+clk      245 ps 152 ps
+ring_clk 130 ps 89 ps
 ======== ====== ======
 
 4 Resets
@@ -232,7 +233,7 @@ are pins on M9 straps.
 
 .. Printed by scripts/integration_tables.py (supply pins)
 
-The supply pins of the layout of release 1.2 (commit f7353ca) are given in the
+The supply pins of the layout of release 1.3 (commit 86b1df1) are given in the
 following table, with strap centres in um from the west edge.
 
 === ===== ====== ======= ====== ================================ ===========
@@ -250,21 +251,24 @@ along their length and not only at the ends of the column.
 
 .. Printed by scripts/integration_tables.py (power)
 
-The power figures of the whole sign-off run of release 1.2 (run 19) are given
+The power figures of the whole sign-off run of release 1.3 (run 23) are given
 in the following table, at SS in mode func with the activity of the workload
 run of the testbench.
 
-============================== =============== ====================================
+============================== =============== ==================================
 Figure                         Value           Note
-============================== =============== ====================================
-Workload power, total          74.0 mW
-Workload power, standard cells 21.6 mW
-Workload power, SRAMs          52.4 mW         9 SRAMs, typical view plus 3 mW each
-Leakage, total                 1.79 mW         included in the workload power
-Leakage, SRAMs                 1.16 mW         typical view
-Static IR drop, VDD            0.81% (5.11 mV) 27% of 3%, leaving 2.19% (13.8 mV)
-Static IR drop, VSS            0.86% (5.42 mV) 29% of 3%, leaving 2.14% (13.5 mV)
-============================== =============== ====================================
+============================== =============== ==================================
+Workload power, total          50.3 mW         3.22 W for 64 copies
+Workload power, standard cells 21.8 mW
+Workload power, SRAMs          28.5 mW         9 SRAMs, the four rows below
+SRAMs, planning figure         27.0 mW         3 mW each
+SRAMs, clock pins              0.35 mW         typical view, internal power
+SRAMs, output nets             0.01 mW         switching power of the read data
+SRAMs, leakage                 1.16 mW         typical view
+Leakage, total                 1.89 mW         included in the workload power
+Static IR drop, VDD            0.79% (4.95 mV) 26% of 3%, leaving 2.21% (13.9 mV)
+Static IR drop, VSS            0.82% (5.15 mV) 27% of 3%, leaving 2.18% (13.8 mV)
+============================== =============== ==================================
 
 The budget of the chip is taken to be the limit per rail of the design
 specification (Power), since no separate chip figure is given. Static drops
@@ -273,13 +277,13 @@ their drop at the M9 pins of the block within the share that the table
 leaves. The SRAM figures rest on the typical SRAM view and on the planning
 figure per SRAM, so the power and the drop are estimates. The
 activity comes from a simulation without cell delays, which leaves out glitch
-power. SLVT cells are 6.3% of the cells (limit 25%), as measured by make
-measure on the layout of release 1.2.
+power. SLVT cells are 7.2% of the cells (limit 25%), as measured by make
+measure on the layout of release 1.3.
 
-The sign-off of release 1.2 holds the block to the budgets that release 1.1
-gave the chip, with 2% for the spread between layouts: a static drop of at
-most 0.90% on each rail and a workload power of at most 76.1 mW a copy. The
-chip may therefore count on 2.10% of the 3% for its own drop.
+The sign-off holds the block to the static drop that release 1.1 gave the
+chip, with 2% for the spread between layouts, at most 0.90% on each rail, so
+the chip may count on 2.10% of the 3% for its own drop. Since release 1.3
+it holds the workload power at 51.1 mW a copy (section 12.1).
 
 6 Scan and test
 ===============
@@ -291,7 +295,7 @@ ring_clk, and are stitched by place after global placement.
 
 .. Printed by scripts/integration_tables.py (scan chains)
 
-The scan chains of the layout of release 1.2 (commit f7353ca) are given in the
+The scan chains of the layout of release 1.3 (commit 86b1df1) are given in the
 following table, traced from scan_in to scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
@@ -313,8 +317,8 @@ so a chain inverts once at each flop. A chain of even length is therefore
 non-inverting from scan_in to scan_out and a chain of odd length inverts. The
 table gives the parity after tracing the routed nets, repair buffers included.
 The scan shift simulation (make scan-sim) checks the same rule on the final
-netlist, and it passed among the project checks of runs 18 and 20 on the
-layout of release 1.2. A chain joined through n engines inverts when it
+netlist, and it passed among the project checks of run 22 on the layout of
+release 1.3. A chain joined through n engines inverts when it
 inverts in one engine and n is odd.
 
 The test controls are used as the following table shows. test_mode is
@@ -339,7 +343,7 @@ run. A capture at 1.0 GHz is not timed.
 ================
 
 make handoff writes the views of the following table into build/handoff from
-the final layout of release 1.2. None of them is committed. Each timing view is written in a
+the final layout of release 1.3. None of them is committed. Each timing view is written in a
 session with the libraries of one corner alone, from copies of the
 constraints without the driving cells of the ports.
 
@@ -391,23 +395,26 @@ The following limits apply to the figures and views above.
   corner with a 10% derate. SRAM timing, power and IR drop are estimates.
   The kit has no SRAM layout, so the GDS holds the SRAMs as abstracts, and
   DRC and LVS take them as their LEF pins.
-* The DRC of the whole sign-off run of run 19 ran 258 rules of the ASAP7
+* The DRC of the whole sign-off run of run 23 ran 258 rules of the ASAP7
   deck on 95 of the 473 windows of the die, so the other windows are
-  unchecked. Its 50,149 markers lie in 13 rules that stock blocks break too
+  unchecked. Its 48,940 markers lie in 13 rules that stock blocks break too
   and were not judged.
 * The kit has no LVS deck. The same run traced the metal and vias of the GDS
-  to the pins of the cells (no short, no open net of 89,461, all 222 ports
+  to the pins of the cells (no short, no open net of 89,570, all 222 ports
   labelled) and extracted no device.
 * The kit has one set of RC rules, so the two parasitic files differ only in
   their corner.
 * No test patterns were generated, and fault coverage is not known.
-* The block has 84,117 placed cells in release 1.2, at the smallest allowed
+* The block has 84,216 placed cells in release 1.3, at the smallest allowed
   digit width. The first estimate of 50,000 cells was below every unit's
   synthesized size, and the plan now gives about 84,000.
 * Five mutants survive the sign-off draw of mutants, each for a written reason,
   and each fails a check outside that draw (run 06).
-* Hold at FF keeps 7.1 ps on extracted wires, since the repairs aim at a
+* Hold at FF keeps 5.7 ps on extracted wires, since the repairs aim at a
   5 ps margin and the ECO stage at 2 ps (run 09).
+* The SRAM power rests on the typical view's energy per clock edge and on
+  the enable shares of the workload run. Another workload gives another
+  figure (section 12.1).
 
 9 Generated tables
 ==================
@@ -423,9 +430,9 @@ pasted in place, with the run names set to the new runs:
 
 ::
 
-   make integration-tables INTEGRATION_REPORT=build/signoff-rec \
-       LAYOUT_RUN="the layout of release 1.2 (commit f7353ca)" \
-       SIGNOFF_RUN="the whole sign-off run of release 1.2 (run 19)"
+   make integration-tables INTEGRATION_REPORT=build/signoff-rec13 \
+       LAYOUT_RUN="the layout of release 1.3 (commit 86b1df1)" \
+       SIGNOFF_RUN="the whole sign-off run of release 1.3 (run 23)"
 
 The scan chain table of section 10.2 was printed at commit 61ba4dd from the
 ECO layout of release 1.1.
@@ -535,3 +542,70 @@ of release 1.1 do not apply to release 1.2 and must be generated again from
 the 1.2 netlist. A chain joined through several engines inverts when it
 inverts in an odd number of them.
 
+
+12 Changes in release 1.3
+=========================
+
+Release 1.3 gates the clock of each SRAM with its own enable, so that an
+SRAM's clock pin toggles only in the cycles that read or write it. Function,
+ports, pins, outline, power grid and port budgets are those of release 1.2,
+and the abstract equals that of release 1.1 byte for byte (run 23). The GDS,
+the netlist, the SPEF, the Liberty views and the scan chains are new and
+must replace those of release 1.2.
+
+12.1 Power
+----------
+
+The workload power of each of the 64 copies falls from 74.0 mW to 50.3 mW,
+3.22 W for the 64 copies, at SS with the activity of the workload run. Its
+SRAM part is split in the following table, from the whole sign-off runs of
+releases 1.2 (run 19) and 1.3 (run 23).
+
+======================== =========== =========== ===================================
+SRAM part, nine SRAMs    Release 1.2 Release 1.3 Basis
+======================== =========== =========== ===================================
+Planning figure          27.00 mW    27.00 mW    3 mW a SRAM, the specification's
+Clock pins               24.21 mW    0.35 mW     typical view, 1.345 pJ an edge
+Leakage                  1.16 mW     1.16 mW     typical view
+Read data nets           0.01 mW     0.01 mW     switching power
+Total                    52.38 mW    28.51 mW
+======================== =========== =========== ===================================
+
+Each SRAM is enabled in 1.1% (bucket memory) to 1.7% (bank 0) of the
+workload's cycles (run 21), and its clock pin toggles only then. A workload
+that accesses the SRAMs more often draws more, up to the release 1.2 figure
+when every SRAM is accessed in every cycle. The static drop at this power is
+0.82% on VSS and 0.79% on VDD, within the 0.90% that the chip was given.
+The sign-off holds the workload power at 51.1 mW (the predicted 50.10 mW
+with 2%) and the drop at 0.90% a rail.
+
+12.2 Scan and test
+------------------
+
+With scan_en high the SRAM clock gates are open, so in shift each SRAM is
+clocked in every cycle and writes wherever its enable and write inputs,
+driven by the shifting flops, select a write, as in release 1.2. The SRAM
+contents are therefore not kept across a shift. In capture, with scan_en
+low, each gate follows the functional enable, so an SRAM is clocked only in
+a capture cycle whose state enables it, and test patterns that read or
+write an SRAM in capture must set up that enable. The nine gates are scan
+capable clock gates like every other gate of the block.
+
+The chains were stitched again by location. Their lengths and parity are
+those of release 1.2, but the flops at their ends, and so their order,
+changed (chain 0, for example, now starts at u_filter.g_slot[22] and ends at
+u_inverter.g_slice[1]). Test patterns of release 1.2 do not apply to release
+1.3 and must be generated again from the 1.3 netlist. The chain table of the
+1.3 layout is that of section 6.
+
+12.3 Clocks and timing views
+----------------------------
+
+The mean clk arrival at SS is 245.1 ps against 244.3 ps in release 1.2,
+within the 10 ps band around release 1.1 that the sign-off holds, and the
+port budgets count from it as before. The mean ring_clk arrival moved from
+113 to 130 ps at SS (74 to 89 ps at FF), against a budget of 4 ns at each
+ring port, because the tree builder gave the ring registers more leaf
+buffers behind a smaller driver (run 22). Each SRAM's clock now passes a clock
+gate in place of a buffer at the same level of the tree, with the same
+arrival range. The timing views carry no new pins or arcs.

@@ -442,4 +442,9 @@ Release Change
         The sign-off holds the static drop at 0.90% a rail and the workload
         power at 76.1 mW, which leaves the chip 2.10% of the drop (integration
         notes, section 5).
+1.3     no change of function, ports or pins. Each SRAM's clock is gated by its
+        own enable, which takes the workload power from 74.0 mW to about
+        50 mW. In scan shift the SRAMs are clocked in every cycle, as before.
+        The layout, the timing and parasitic views and the scan chains are new
+        (integration notes, section 12).
 ======= ======================================================================

@@ -505,3 +505,57 @@ repair stalled on them. The tree builder may copy clock gates beside their
 registers. Without that, gated groups spread over up to 265 um set the
 tree's insertion, and the mean clk arrival came out 15 to 20 ps later than
 in release 1.0 in every trial.
+
+15 SRAM clock gating and release 1.3
+====================================
+
+In release 1.2 every SRAM clock pin toggled in every cycle, and the typical
+SRAM view charges 1.345 pJ on each edge whether the SRAM is enabled or not.
+The nine pins took 24.2 mW of the 74.0 mW workload power (run 19), although
+each SRAM is accessed in under 2% of the workload's cycles. Release 1.3
+gates each SRAM's clock with its own enable. Function, ports, pins, outline
+and the specification's limits are those of release 1.2.
+
+15.1 Logic
+----------
+
+The wrapper sram_256x128 places a clock gate between clk and the macro's
+clock pin. Its enable is the wrapper's enable, which still drives ce_in, so
+an access finds the inputs it found before and an idle cycle leaves the
+macro and read_data as they were. The wrapper's new input test_enable is
+connected to scan_en at all nine instances, as at every other clock gate.
+The enables stay combinational from the fill and request selects of
+memory_arbiter, because every ce_in of release 1.2 had at least 295 ps of
+setup at SS (run 21), against the 45 to 75 ps that a gate clocked ahead of
+the macro pin takes.
+
+15.2 Layout
+-----------
+
+The clock tree script finds each gate as the driver of its macro's clock
+pin, takes its CLK off the clock net before the tree is built, so that the
+tree builder neither copies the gate nor builds a tree for it, and afterwards
+moves it beside its column level with the macro's clock pin, sizes it to
+ICGx8DC and hangs it on the nearest register tree net one or two levels above
+the leaves. The gate takes the place, and the tree position, of the SRAM
+clock buffer of earlier releases.
+
+15.3 Power
+----------
+
+The share of cycles in which each SRAM is enabled was counted on the RTL
+workload run (make sram-activity) and is given in the following table with
+the predicted clock pin power.
+
+================ ======= ======================
+SRAMs            Share   Clock pin power, each
+================ ======= ======================
+u_bank0_ram0..2  1.69%   0.045 mW
+u_bank1_ram0..2  1.48%   0.040 mW
+u_bucket_ram0..2 1.07%   0.029 mW
+================ ======= ======================
+
+The nine pins then take 0.34 mW in place of 24.22 mW, and the workload power
+is predicted at 50.10 mW. The sign-off configuration holds power_mw to this
+figure with 2% for run-to-run noise (51.1 mW), and keeps the goals on the
+static drop (0.90%) and on the mean clk arrival (240.9 to 260.9 ps).
