@@ -24,3 +24,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 21_sram_inputs_and_activity,9f76157,2,measure,84117,12074.7,56.7,,,,,,release 1.2 layout: every SRAM ce_in has at least +295.6 ps setup at SS so the gate enables stay combinational; enable shares 1.07 to 1.69% on the workload predict 50.10 mW
 22_release_1_3_layout,86b1df1,2,layout,84216,12101.6,56.4,25.9,0,5.8,0,0,SRAM clock gates in place of the SRAM clock buffers; flow figures; second build at place density 0.605 for run-to-run noise (setup +19.5 ps); hold buffers 1288
 23_release_1_3_signoff,342ba65,2,signoff,84216,12101.6,56.8,32.2,0,5.7,0,0,whole sign-off of release 1.3 PASS (30 checks) with rebuilt; goals on drop 0.82% / power 50.33 mW (goal 51.1) / clk arrival 245.1 ps; faults 9 of 9; figures recorded
+24_release_1_3,6ec3bda,2,release,84216,12101.6,56.8,32.2,0,5.7,0,0,fresh clone: every stage rebuilt with equal netlists and DEF; make signoff PASS (31 checks with record) and own checks pass; --release PASS; CI passed in 9.5 min

@@ -54,9 +54,16 @@ each figure with release 1.2.
 
 ## Releases
 
-Release 1.3 is the current tree. Its figures come from the whole sign-off
-run of run 23, which ended in SIGNOFF PASS. The release commit and its
-fresh-clone runs are recorded in run 24.
+Release 1.3 is commit 6ec3bda. It gates each SRAM's clock with its own
+enable, and its layout, views and scan chains are new. Its figures come from
+the whole sign-off run of run 23, which ended in SIGNOFF PASS (30 checks,
+rebuilt, goals and nine faults included); the layout inputs have not changed
+since. In a fresh clone of commit 6ec3bda with an empty build folder, every
+stage was rebuilt with the same netlists and DEF, `make signoff` passed
+(SIGNOFF PASS with 31 checks, the record check included, and the own
+checks), `signoff run signoff/bucket_engine.toml --release` passed, and CI
+passed in 9 min 30 s (run 24). Later commits change only records and
+documents.
 
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
 and implemented again from synthesis (runs 18 to 20). Release 1.1 is commit
