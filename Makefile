@@ -7,6 +7,25 @@ include tools/tools.mk
 BUILD ?= build
 PYTHON ?= python3
 
+# Speed grade: compute clock in MHz. Each grade has its own sign-off level,
+# functional constraints and build folders, from the same sources.
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+LEVEL        = bucket_engine
+GRADE_SUFFIX =
+else ifeq ($(GRADE),1200)
+LEVEL        = bucket_engine_1200
+GRADE_SUFFIX = _1200
+else
+$(error GRADE must be 1000 or 1200, not '$(GRADE)')
+endif
+export GRADE
+
+FUNC_SDC     = constraints/func$(GRADE_SUFFIX).sdc
+FLOW_DIR    ?= $(BUILD)/flow$(GRADE_SUFFIX)
+CHECKS_DIR  ?= $(BUILD)/checks$(GRADE_SUFFIX)
+HANDOFF_DIR ?= $(BUILD)/handoff$(GRADE_SUFFIX)
+
 UNIT_BENCHES := $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*.f))
 
 .PHONY: all test-units model-check

@@ -71,7 +71,7 @@ if {$unrouted} {
 # placed against the mean clock arrival of the built tree, so the SDC is read
 # once the parasitics are in, and the SPEF again after its loads.
 set ::clock_tree_built 1
-read_sdc $sdc_dir/$mode.sdc
+read_sdc $sdc_dir/[expr {$mode eq "func" ? [file tail $func_sdc] : "$mode.sdc"}]
 set_propagated_clock [all_clocks]
 if {!$unrouted} {
     read_spef $spef_file

@@ -3,11 +3,25 @@
 # =============================================================================
 
 set design             bucket_engine
-set build_dir          build/flow
+set thread_count       8
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+# GRADE is the compute clock in MHz, 1000 or 1200. Both grades build from the
+# same netlist sources in folders of their own.
+set grade              1000
+if {[info exists ::env(GRADE)]} {
+    set grade $::env(GRADE)
+}
+if {$grade ni {1000 1200}} {
+    error "GRADE must be 1000 or 1200, not '$grade'"
+}
+set build_dir          [dict get {1000 build/flow 1200 build/flow_1200} $grade]
 if {[info exists ::env(FLOW_DIR)]} {
     set build_dir $::env(FLOW_DIR)
 }
-set thread_count       8
+set func_sdc           [dict get {1000 constraints/func.sdc 1200 constraints/func_1200.sdc} $grade]
 
 # -----------------------------------------------------------------------------
 # Kit
@@ -38,7 +52,7 @@ foreach {corner tag} {slow SS fast FF} {
 }
 
 set dont_use_cells     {DFFHQx4_* DFFLQx4_* *x1p*_ASAP7_* *xp*_ASAP7_*}
-set sdc_file           constraints/func.sdc
+set sdc_file           $func_sdc
 
 # -----------------------------------------------------------------------------
 # Floorplan

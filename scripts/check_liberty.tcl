@@ -283,7 +283,7 @@ if {$bare_drivers} {
 
 # Same constraints as the views were written from, without port drivers
 set ::clock_tree_built 1
-read_sdc $sdc_dir/$mode.sdc
+read_sdc $sdc_dir/[expr {$mode eq "func" ? [file tail $func_sdc] : "$mode.sdc"}]
 set_propagated_clock [all_clocks]
 
 # The model's delay arcs carry no OCV derate, since the top applies its own,

@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set corner    $::env(CORNER)
-set sdc       [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : "constraints/func.sdc"}]
+set sdc       [expr {[info exists ::env(MEASURE_SDC)] ? $::env(MEASURE_SDC) : $func_sdc}]
 set report    $::env(MEASURE_REPORT)
 set failures  {}
 set rows      {}

@@ -8,7 +8,7 @@ set corner   $::env(CORNER)
 set mode     $::env(MODE)
 set report   $::env(PATH_CLASSES_REPORT)
 set layout   [expr {[info exists ::env(PATH_CLASSES_DB)] ? $::env(PATH_CLASSES_DB) : "$final_dir/$design.odb"}]
-set sdc      constraints/$mode.sdc
+set sdc      [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
 
 if {$corner ni {SS FF}} {
     error "CORNER must be SS or FF, not '$corner'"
@@ -185,8 +185,10 @@ set classes [list \
 # Worst paths
 # -----------------------------------------------------------------------------
 # Every class must have a setup path, and a hold path unless it names a
-# reason, so that no row is ever left empty.
+# reason, so that no row is ever left empty. Each row with a path also counts
+# the endpoints of that class with negative slack.
 set rows {}
+set counts {}
 set failures {}
 
 foreach {name from to hold_reason} $classes {
@@ -208,6 +210,16 @@ foreach {name from to hold_reason} $classes {
         if {[llength $worst]} {
             lassign $worst slack start end
             lappend rows [join [list class $name $check [format %.1f $slack] $start $end] \t]
+            set failing 0
+            if {$slack < 0} {
+                set count_options [lreplace $options 3 3 1000000]
+                foreach path [find_timing_paths {*}$count_options -slack_max 0] {
+                    if {[get_property $path slack] < 0} {
+                        incr failing
+                    }
+                }
+            }
+            lappend counts [join [list failing $name $check $failing] \t]
         } elseif {$check eq "hold" && $hold_reason ne ""} {
             lappend rows [join [list class $name $check none $hold_reason] \t]
         } else {
@@ -226,6 +238,9 @@ puts $output "mode\t$mode"
 puts $output "corner\t$corner"
 puts $output "classes\t[join [lmap {name from to reason} $classes {set name}] { }]"
 foreach row $rows {
+    puts $output $row
+}
+foreach row $counts {
     puts $output $row
 }
 foreach text $failures {

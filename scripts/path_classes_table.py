@@ -20,6 +20,7 @@ def read_report(path, mode, corner):
         raise ReportError(f"{path}: no report")
     header = {}
     rows = {}
+    failing = {}
     failures = []
     ended = None
     for number, line in enumerate(path.read_text().splitlines(), 1):
@@ -52,6 +53,11 @@ def read_report(path, mode, corner):
                 except ValueError:
                     raise ReportError(f"{where}: slack '{slack}' is no number") from None
                 rows[(name, check)] = {"slack": value, "start": fields[4], "end": fields[5]}
+        elif key == "failing" and len(fields) == 4 and fields[3].isdigit():
+            name, check = fields[1:3]
+            if (name, check) in failing:
+                raise ReportError(f"{where}: second {check} count of class {name}")
+            failing[(name, check)] = int(fields[3])
         elif key == "fail" and len(fields) == 2:
             failures.append(fields[1])
         elif key == "end" and len(fields) == 2 and fields[1].isdigit():
@@ -79,6 +85,17 @@ def read_report(path, mode, corner):
     extra = sorted({name for name, _ in rows} - set(classes))
     if extra:
         raise ReportError(f"{path}: rows of undeclared classes {', '.join(extra)}")
+
+    # Reports of release 1.3 and before carry no counts. A report with counts
+    # must give one for every row that has a path.
+    if failing:
+        for key, row in rows.items():
+            if row["slack"] is not None and key not in failing:
+                raise ReportError(f"{path}: class {key[0]} has no {key[1]} count")
+        if set(failing) - set(rows):
+            raise ReportError(f"{path}: a count of a row that is not there")
+    for key, row in rows.items():
+        row["failing"] = failing.get(key)
     return header, classes, rows
 
 
@@ -129,6 +146,16 @@ def main():
         lines.append("")
         for reason, names in notes.items():
             lines.append(f"- {', '.join(n for n in classes if n in names)}: {reason}")
+
+    counted = [(name, mode, check, corner, reports[(mode, corner)][2][(name, check)]["failing"])
+               for name in classes for mode in modes for check, corner in COLUMNS]
+    if any(count is not None for *_, count in counted):
+        lines += ["", "Endpoints with negative slack, by class:"]
+        misses = [entry for entry in counted if entry[4]]
+        for name, mode, check, corner, count in misses:
+            lines.append(f"  {name} {check} {mode} {corner}: {count}")
+        if not misses:
+            lines.append("  none")
 
     lines += ["", "Worst path of each class and check over both modes and corners:"]
     for name in classes:

@@ -13,7 +13,7 @@ set corner   $::env(CORNER)
 set mode     $::env(MODE)
 set report   $::env(SRAM_INPUTS_REPORT)
 set layout   [expr {[info exists ::env(SRAM_INPUTS_DB)] ? $::env(SRAM_INPUTS_DB) : "$final_dir/$design.odb"}]
-set sdc      constraints/$mode.sdc
+set sdc      [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
 
 if {$corner ni {SS FF}} {
     error "CORNER must be SS or FF, not '$corner'"
