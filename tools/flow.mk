@@ -3,6 +3,8 @@
 # =============================================================================
 
 FLOW_DIR      ?= build/flow
+FUNC_SDC      ?= constraints/func.sdc
+LEVEL         ?= bucket_engine
 export FLOW_DIR
 SYNTH_THREADS ?= 8
 PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
@@ -13,8 +15,8 @@ PICTURE_RUN    = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
 PNR_CHECK_RUN  = $(PNR_RUN) --no-guess --allow STA-1140,STA-1122,STA-1556
 
 RTL_FILES      = $(sort $(wildcard rtl/*.v rtl/*.vh))
-SDC_FILES      = constraints/func.sdc constraints/shift.sdc constraints/clocks.sdc
-LAYOUT_COMMON  = flow/settings.tcl flow/open.tcl flow/report.tcl flow/picture.tcl constraints/func.sdc constraints/clocks.sdc tools/tools.mk tools/flow.mk tools/layout_setup.tcl
+SDC_FILES      = $(FUNC_SDC) constraints/func_ports.sdc constraints/shift.sdc constraints/clocks.sdc
+LAYOUT_COMMON  = flow/settings.tcl flow/open.tcl flow/report.tcl flow/picture.tcl $(FUNC_SDC) constraints/func_ports.sdc constraints/clocks.sdc tools/tools.mk tools/flow.mk tools/layout_setup.tcl
 
 # laypnr commands that OpenROAD lacks, sourced by flow/open.tcl
 export LAYOUT_TOOL_SETUP = tools/layout_setup.tcl
@@ -57,7 +59,7 @@ endef
 synth: $(FLOW_DIR)/synth.stamp
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(FLOW_DIR)/synth/bucket_engine.v,$(SYNTH_RUN) tools/synth.tcl $(FLOW_DIR)/synth bucket_engine $(SYNTH_THREADS))
+	$(call stage,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl,$(FLOW_DIR)/synth/bucket_engine.v,FUNC_SDC=$(FUNC_SDC) $(SYNTH_RUN) tools/synth.tcl $(FLOW_DIR)/synth bucket_engine $(SYNTH_THREADS))
 	@cat $(FLOW_DIR)/synth/summary.txt
 
 # -----------------------------------------------------------------------------
@@ -139,7 +141,7 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: the bad layout failed as expected"
 
 signoff-early: $(FLOW_DIR)/7_scan_stitch.stamp
-	signoff run signoff/bucket_engine.toml --early $(FLOW_DIR)/7_scan_stitch.def --out build/signoff-early
+	signoff run signoff/$(LEVEL).toml --early $(FLOW_DIR)/7_scan_stitch.def --out $(FLOW_DIR)/../signoff-early$(GRADE_SUFFIX)
 
 # -----------------------------------------------------------------------------
 # Equivalence of the last netlist with the RTL

@@ -52,12 +52,14 @@ read_rtl -top $top -include rtl [glob rtl/*.v]
 # -----------------------------------------------------------------------------
 # Constraints
 # -----------------------------------------------------------------------------
-# A unit on its own has no SDC of its own and is built for the compute clock.
+# The grade's functional SDC comes from FUNC_SDC. A unit on its own has no
+# SDC of its own and is built for the grade's compute clock.
+set func_sdc [expr {[info exists env(FUNC_SDC)] ? $env(FUNC_SDC) : "constraints/func.sdc"}]
 set period_words {}
 if {$top eq "bucket_engine"} {
-    read_sdc -read_dir /opt/signoff constraints/func.sdc
+    read_sdc -read_dir /opt/signoff $func_sdc
 } else {
-    set period_words [list -period 1000]
+    set period_words [list -period [expr {[string match *_1200.sdc $func_sdc] ? 833 : 1000}]]
 }
 
 # -----------------------------------------------------------------------------
