@@ -123,29 +123,7 @@ module batch_sequencer (
     // -------------------------------------------------------------------------
     // Search helpers over the chain masks
     // -------------------------------------------------------------------------
-    function [6:0] highest_below;
-        input [63:0] mask;
-        input [5:0]  bound;
-        integer index;
-        begin
-            highest_below = 7'd0;
-            for (index = 0; index < 64; index = index + 1)
-                if (mask[index] && (index < bound))
-                    highest_below = {1'b1, index[5:0]};
-        end
-    endfunction
-
-    function [6:0] lowest_above;
-        input [63:0] mask;
-        input [5:0]  bound;
-        integer index;
-        begin
-            lowest_above = 7'd0;
-            for (index = 63; index >= 0; index = index - 1)
-                if (mask[index] && (index > bound))
-                    lowest_above = {1'b1, index[5:0]};
-        end
-    endfunction
+    `include "window_search.vh"
 
     // -------------------------------------------------------------------------
     // Clock gates

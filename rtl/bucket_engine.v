@@ -60,7 +60,7 @@ module bucket_engine (
     wire         compute_enable;
 
     wire         fill_write;
-    wire [1:0]   fill_sram;
+    wire [2:0]   fill_mask;
     wire         fill_field;
     wire [127:0] fill_data;
     wire         record_done;
@@ -166,6 +166,7 @@ module bucket_engine (
     point_port u_point_port (
         .clk            (clk),
         .rst            (rst),
+        .test_enable    (scan_en),
         .pt_valid       (pt_valid),
         .pt_ready       (pt_ready),
         .pt_data        (pt_data),
@@ -173,7 +174,7 @@ module bucket_engine (
         .close_hold     (close_hold),
         .flush_pending  (flush_pending),
         .fill_write     (fill_write),
-        .fill_sram      (fill_sram),
+        .fill_mask      (fill_mask),
         .fill_field     (fill_field),
         .fill_data      (fill_data),
         .record_done    (record_done),
@@ -370,7 +371,7 @@ module bucket_engine (
         .test_enable            (scan_en),
         .open_bank              (open_bank),
         .fill_write             (fill_write),
-        .fill_sram              (fill_sram),
+        .fill_mask              (fill_mask),
         .fill_field             (fill_field),
         .fill_slot              (open_slot),
         .fill_data              (fill_data),

@@ -26,17 +26,31 @@ module bucket_port (
     reg [63:0] tail_q;
 
     wire push = (beat_toggle != seen_toggle_q);
-    wire pop = head_valid_q & bk_ready;
 
     // -------------------------------------------------------------------------
     // Skid buffer
     // -------------------------------------------------------------------------
     // The head drives the port. A push goes to the head when it is free or
-    // leaving, otherwise to the tail.
-    wire head_free = ~head_valid_q | pop;
-    wire head_from_tail = head_free & tail_valid_q;
-    wire head_from_push = head_free & ~tail_valid_q & push;
-    wire tail_from_push = push & ~head_from_push & (~tail_valid_q | head_from_tail);
+    // leaving, otherwise to the tail. The next state is formed for both values
+    // of bk_ready, which then only selects one, since it arrives late from the
+    // east edge.
+    wire head_from_tail_ready = tail_valid_q;
+    wire head_from_push_ready = ~tail_valid_q & push;
+    wire tail_from_push_ready = push & ~head_from_push_ready;
+
+    wire head_from_tail_wait = ~head_valid_q & tail_valid_q;
+    wire head_from_push_wait = ~head_valid_q & ~tail_valid_q & push;
+    wire tail_from_push_wait = push & ~head_from_push_wait & (~tail_valid_q | head_from_tail_wait);
+
+    wire head_valid_ready = head_from_tail_ready | head_from_push_ready;
+    wire tail_valid_ready = tail_from_push_ready;
+    wire head_valid_wait = head_from_tail_wait | head_from_push_wait | head_valid_q;
+    wire tail_valid_wait = tail_from_push_wait | (tail_valid_q & ~head_from_tail_wait);
+
+    wire [63:0] head_ready = head_from_tail_ready ? tail_q : (head_from_push_ready ? beat_data : head_q);
+    wire [63:0] tail_ready = tail_from_push_ready ? beat_data : tail_q;
+    wire [63:0] head_wait = head_from_tail_wait ? tail_q : (head_from_push_wait ? beat_data : head_q);
+    wire [63:0] tail_wait = tail_from_push_wait ? beat_data : tail_q;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -45,18 +59,14 @@ module bucket_port (
             tail_valid_q <= 1'b0;
         end else begin
             seen_toggle_q <= beat_toggle;
-            head_valid_q <= head_from_tail | head_from_push | (head_valid_q & ~pop);
-            tail_valid_q <= tail_from_push | (tail_valid_q & ~head_from_tail);
+            head_valid_q <= bk_ready ? head_valid_ready : head_valid_wait;
+            tail_valid_q <= bk_ready ? tail_valid_ready : tail_valid_wait;
         end
     end
 
     always @(posedge clk) begin
-        if (head_from_tail)
-            head_q <= tail_q;
-        else if (head_from_push)
-            head_q <= beat_data;
-        if (tail_from_push)
-            tail_q <= beat_data;
+        head_q <= bk_ready ? head_ready : head_wait;
+        tail_q <= bk_ready ? tail_ready : tail_wait;
     end
 
     assign occupancy = {1'b0, head_valid_q} + {1'b0, tail_valid_q} + {1'b0, push};

@@ -28,6 +28,20 @@ module gcd_inverter (
     localparam [HALF_BITS-1:0]  P_HIGH      = FIELD_P[FIELD_BITS-1:HALF_BITS];
     localparam [9:0]            STEP_LIMIT  = INVERTER_STEP_LIMIT[9:0];
 
+    // Each decision register has one copy a quarter of the columns, placed
+    // along the height, so that no copy drives all 384 bits.
+    localparam integer          DECISION_COPIES = 4;
+    localparam integer          COPY_BITS       = FIELD_BITS / DECISION_COPIES;
+
+    function [FIELD_BITS-1:0] spread;
+        input [DECISION_COPIES-1:0] copies;
+        integer bit_index;
+        begin
+            for (bit_index = 0; bit_index < FIELD_BITS; bit_index = bit_index + 1)
+                spread[bit_index] = copies[bit_index / COPY_BITS];
+        end
+    endfunction
+
     // v and x2 are held negated (minus_v = -v, minus_x2 = p - x2). Both
     // subtracting steps then form the same sums u + minus_v and
     // x1 + minus_x2, and only the register that takes them differs.
@@ -190,25 +204,25 @@ module gcd_inverter (
     );
 
     // One-hot selects for the third cycle of a step
-    reg apply_u_half;
-    reg apply_u_reduce;
-    reg keep_u;
-    reg apply_v_half;
-    reg apply_v_reduce;
-    reg keep_v;
-    reg apply_x1_even;
-    reg apply_x1_odd;
-    reg apply_x1_plain;
-    reg apply_x1_up;
-    reg apply_x1_down;
-    reg apply_x1_final;
-    reg keep_x1;
-    reg apply_x2_even;
-    reg apply_x2_odd;
-    reg apply_x2_plain;
-    reg apply_x2_up;
-    reg apply_x2_down;
-    reg keep_x2;
+    reg  [DECISION_COPIES-1:0] apply_u_half;
+    reg  [DECISION_COPIES-1:0] apply_u_reduce;
+    reg  [DECISION_COPIES-1:0] keep_u;
+    reg  [DECISION_COPIES-1:0] apply_v_half;
+    reg  [DECISION_COPIES-1:0] apply_v_reduce;
+    reg  [DECISION_COPIES-1:0] keep_v;
+    reg  [DECISION_COPIES-1:0] apply_x1_even;
+    reg  [DECISION_COPIES-1:0] apply_x1_odd;
+    reg  [DECISION_COPIES-1:0] apply_x1_plain;
+    reg  [DECISION_COPIES-1:0] apply_x1_up;
+    reg  [DECISION_COPIES-1:0] apply_x1_down;
+    reg  [DECISION_COPIES-1:0] apply_x1_final;
+    reg  [DECISION_COPIES-1:0] keep_x1;
+    reg  [DECISION_COPIES-1:0] apply_x2_even;
+    reg  [DECISION_COPIES-1:0] apply_x2_odd;
+    reg  [DECISION_COPIES-1:0] apply_x2_plain;
+    reg  [DECISION_COPIES-1:0] apply_x2_up;
+    reg  [DECISION_COPIES-1:0] apply_x2_down;
+    reg  [DECISION_COPIES-1:0] keep_x2;
     reg counting_q;
     reg finish_q;
     reg overrun_q;
@@ -252,48 +266,48 @@ module gcd_inverter (
     // With u and v both 1, x1 already equals x2, so v alone picks the copy.
     always @(posedge control_clk) begin
         if (rst | ~deciding) begin
-            apply_u_half <= 1'b0;
-            apply_u_reduce <= 1'b0;
-            keep_u <= 1'b1;
-            apply_v_half <= 1'b0;
-            apply_v_reduce <= 1'b0;
-            keep_v <= rst | ~accept;
-            apply_x1_even <= 1'b0;
-            apply_x1_odd <= 1'b0;
-            apply_x1_plain <= 1'b0;
-            apply_x1_up <= 1'b0;
-            apply_x1_down <= 1'b0;
-            apply_x1_final <= 1'b0;
-            keep_x1 <= rst | ~accept;
-            apply_x2_even <= 1'b0;
-            apply_x2_odd <= 1'b0;
-            apply_x2_plain <= 1'b0;
-            apply_x2_up <= 1'b0;
-            apply_x2_down <= 1'b0;
-            keep_x2 <= rst | ~accept;
+            apply_u_half <= {DECISION_COPIES{1'b0}};
+            apply_u_reduce <= {DECISION_COPIES{1'b0}};
+            keep_u <= {DECISION_COPIES{1'b1}};
+            apply_v_half <= {DECISION_COPIES{1'b0}};
+            apply_v_reduce <= {DECISION_COPIES{1'b0}};
+            keep_v <= {DECISION_COPIES{rst | ~accept}};
+            apply_x1_even <= {DECISION_COPIES{1'b0}};
+            apply_x1_odd <= {DECISION_COPIES{1'b0}};
+            apply_x1_plain <= {DECISION_COPIES{1'b0}};
+            apply_x1_up <= {DECISION_COPIES{1'b0}};
+            apply_x1_down <= {DECISION_COPIES{1'b0}};
+            apply_x1_final <= {DECISION_COPIES{1'b0}};
+            keep_x1 <= {DECISION_COPIES{rst | ~accept}};
+            apply_x2_even <= {DECISION_COPIES{1'b0}};
+            apply_x2_odd <= {DECISION_COPIES{1'b0}};
+            apply_x2_plain <= {DECISION_COPIES{1'b0}};
+            apply_x2_up <= {DECISION_COPIES{1'b0}};
+            apply_x2_down <= {DECISION_COPIES{1'b0}};
+            keep_x2 <= {DECISION_COPIES{rst | ~accept}};
             counting_q <= 1'b0;
             finish_q <= 1'b0;
             overrun_q <= 1'b0;
         end else begin
-            apply_u_half <= halve_u;
-            apply_u_reduce <= reduce_u;
-            keep_u <= ~halve_u & ~reduce_u;
-            apply_v_half <= halve_v;
-            apply_v_reduce <= reduce_v;
-            keep_v <= ~halve_v & ~reduce_v;
-            apply_x1_even <= halve_u & ~x1[0];
-            apply_x1_odd <= halve_u & x1[0];
-            apply_x1_plain <= reduce_u & coefficient_plain;
-            apply_x1_up <= reduce_u & coefficient_up;
-            apply_x1_down <= reduce_u & coefficient_down;
-            apply_x1_final <= v_is_one;
-            keep_x1 <= ~halve_u & ~reduce_u & ~v_is_one;
-            apply_x2_even <= halve_v & ~minus_x2[0];
-            apply_x2_odd <= halve_v & minus_x2[0];
-            apply_x2_plain <= reduce_v & coefficient_plain;
-            apply_x2_up <= reduce_v & coefficient_up;
-            apply_x2_down <= reduce_v & coefficient_down;
-            keep_x2 <= ~halve_v & ~reduce_v;
+            apply_u_half <= {DECISION_COPIES{halve_u}};
+            apply_u_reduce <= {DECISION_COPIES{reduce_u}};
+            keep_u <= {DECISION_COPIES{~halve_u & ~reduce_u}};
+            apply_v_half <= {DECISION_COPIES{halve_v}};
+            apply_v_reduce <= {DECISION_COPIES{reduce_v}};
+            keep_v <= {DECISION_COPIES{~halve_v & ~reduce_v}};
+            apply_x1_even <= {DECISION_COPIES{halve_u & ~x1[0]}};
+            apply_x1_odd <= {DECISION_COPIES{halve_u & x1[0]}};
+            apply_x1_plain <= {DECISION_COPIES{reduce_u & coefficient_plain}};
+            apply_x1_up <= {DECISION_COPIES{reduce_u & coefficient_up}};
+            apply_x1_down <= {DECISION_COPIES{reduce_u & coefficient_down}};
+            apply_x1_final <= {DECISION_COPIES{v_is_one}};
+            keep_x1 <= {DECISION_COPIES{~halve_u & ~reduce_u & ~v_is_one}};
+            apply_x2_even <= {DECISION_COPIES{halve_v & ~minus_x2[0]}};
+            apply_x2_odd <= {DECISION_COPIES{halve_v & minus_x2[0]}};
+            apply_x2_plain <= {DECISION_COPIES{reduce_v & coefficient_plain}};
+            apply_x2_up <= {DECISION_COPIES{reduce_v & coefficient_up}};
+            apply_x2_down <= {DECISION_COPIES{reduce_v & coefficient_down}};
+            keep_x2 <= {DECISION_COPIES{~halve_v & ~reduce_v}};
             counting_q <= stepping;
             finish_q <= ~stepping;
             overrun_q <= ~u_is_one & ~v_is_one;
@@ -327,31 +341,31 @@ module gcd_inverter (
     wire [FIELD_BITS-1:0] minus_x2_next;
 
     assign u_next = ({FIELD_BITS{accept}} & operand)
-                  | ({FIELD_BITS{apply_u_half}} & u_half)
-                  | ({FIELD_BITS{apply_u_reduce}} & difference_half)
-                  | ({FIELD_BITS{keep_u & ~accept}} & u);
+                  | (spread(apply_u_half) & u_half)
+                  | (spread(apply_u_reduce) & difference_half)
+                  | (spread(keep_u) & {FIELD_BITS{~accept}} & u);
 
     assign minus_v_next = ({FIELD_BITS{loading_q}} & MINUS_P)
-                        | ({FIELD_BITS{apply_v_half}} & minus_v_half)
-                        | ({FIELD_BITS{apply_v_reduce}} & difference_half)
-                        | ({FIELD_BITS{keep_v}} & minus_v);
+                        | (spread(apply_v_half) & minus_v_half)
+                        | (spread(apply_v_reduce) & difference_half)
+                        | (spread(keep_v) & minus_v);
 
     // x1 doubles as the result, so a run that ends on v = 1 copies x2 into it
     assign x1_next = ({FIELD_BITS{loading_q}} & ONE)
-                   | ({FIELD_BITS{apply_x1_even}} & x1_even_half)
-                   | ({FIELD_BITS{apply_x1_odd}} & x1_odd_half)
-                   | ({FIELD_BITS{apply_x1_plain}} & coefficient_half)
-                   | ({FIELD_BITS{apply_x1_up}} & coefficient_up_half)
-                   | ({FIELD_BITS{apply_x1_down}} & coefficient_down_half)
-                   | ({FIELD_BITS{apply_x1_final}} & final_x2)
-                   | ({FIELD_BITS{keep_x1}} & x1);
+                   | (spread(apply_x1_even) & x1_even_half)
+                   | (spread(apply_x1_odd) & x1_odd_half)
+                   | (spread(apply_x1_plain) & coefficient_half)
+                   | (spread(apply_x1_up) & coefficient_up_half)
+                   | (spread(apply_x1_down) & coefficient_down_half)
+                   | (spread(apply_x1_final) & final_x2)
+                   | (spread(keep_x1) & x1);
 
-    assign minus_x2_next = ({FIELD_BITS{apply_x2_even}} & x2_even_half)
-                         | ({FIELD_BITS{apply_x2_odd}} & x2_odd_half)
-                         | ({FIELD_BITS{apply_x2_plain}} & coefficient_half)
-                         | ({FIELD_BITS{apply_x2_up}} & coefficient_up_half)
-                         | ({FIELD_BITS{apply_x2_down}} & coefficient_down_half)
-                         | ({FIELD_BITS{keep_x2}} & minus_x2);
+    assign minus_x2_next = (spread(apply_x2_even) & x2_even_half)
+                         | (spread(apply_x2_odd) & x2_odd_half)
+                         | (spread(apply_x2_plain) & coefficient_half)
+                         | (spread(apply_x2_up) & coefficient_up_half)
+                         | (spread(apply_x2_down) & coefficient_down_half)
+                         | (spread(keep_x2) & minus_x2);
 
     // -------------------------------------------------------------------------
     // State registers, one clock gate a slice of all four

@@ -11,7 +11,7 @@ module memory_arbiter (
 
     // Fill path, into the open bank
     input  wire         fill_write,
-    input  wire [1:0]   fill_sram,
+    input  wire [2:0]   fill_mask,
     input  wire         fill_field,
     input  wire [5:0]   fill_slot,
     input  wire [127:0] fill_data,
@@ -64,7 +64,6 @@ module memory_arbiter (
 
     wire [383:0] job_capture;
 
-    wire [2:0] fill_mask = (fill_sram == 2'd0) ? 3'b001 : ((fill_sram == 2'd1) ? 3'b010 : 3'b100);
     wire [7:0] fill_address = {fill_slot, 1'b0, fill_field};
 
     // -------------------------------------------------------------------------

@@ -5,6 +5,7 @@
 module point_port (
     input  wire         clk,
     input  wire         rst,
+    input  wire         test_enable,
 
     input  wire         pt_valid,
     output wire         pt_ready,
@@ -15,7 +16,7 @@ module point_port (
     input  wire         flush_pending,
 
     output wire         fill_write,
-    output wire [1:0]   fill_sram,
+    output wire [2:0]   fill_mask,
     output wire         fill_field,
     output wire [127:0] fill_data,
 
@@ -41,6 +42,9 @@ module point_port (
     reg         below_q;
     reg         x_below_q;
     reg  [31:0] drop_count_q;
+    reg         fill_write_q;
+    reg  [2:0]  fill_mask_q;
+    reg         fill_field_q;
 
     wire accept = pt_valid & ready_q & ~rst;
 
@@ -57,27 +61,52 @@ module point_port (
     // pt_ready then follows its registered state.
     wire ready_next = ~fill_block & ~hold_last & ~hold_boundary & ~last_taken & ~last_settle;
 
+    // The bank write of an even beat is decided from the beat count as the
+    // beat is taken, so that the SRAM selects leave registers.
+    wire       fill_write_next = accept & (count_q != 4'd0) & ~count_q[0];
+    wire [3:0] pair_next = (count_q >> 1) - 4'd1;
+    wire [2:0] fill_mask_next = ((pair_next == 4'd0) | (pair_next == 4'd3)) ? 3'b001 :
+                                ((pair_next == 4'd1) | (pair_next == 4'd4)) ? 3'b010 : 3'b100;
+
     always @(posedge clk) begin
         if (rst) begin
             ready_q <= 1'b0;
             count_q <= 4'd0;
             beat_valid_q <= 1'b0;
+            fill_write_q <= 1'b0;
         end else begin
             ready_q <= ready_next;
             count_q <= count_next;
             beat_valid_q <= accept;
+            fill_write_q <= fill_write_next;
         end
     end
 
     // -------------------------------------------------------------------------
     // Beat registers
     // -------------------------------------------------------------------------
+    // The data register at the pin gap loads in every cycle, with no logic in
+    // front of it, and is read only in the cycle after a beat is taken. The
+    // previous beat's word moves to hold_q in that cycle.
+    wire beat_clk;
+
+    clock_gate u_beat_gate (
+        .clk         (clk),
+        .enable      (accept),
+        .test_enable (test_enable),
+        .gated_clk   (beat_clk)
+    );
+
     always @(posedge clk) begin
-        if (accept) begin
-            data_q <= pt_data;
+        data_q <= pt_data;
+        if (beat_valid_q)
             hold_q <= data_q;
-            beat_q <= count_q;
-        end
+    end
+
+    always @(posedge beat_clk) begin
+        beat_q <= count_q;
+        fill_mask_q <= fill_mask_next;
+        fill_field_q <= (count_q > 4'd6);
     end
 
     // Bit 7 of beat 0 marks a point at infinity. The flag loads with the
@@ -135,12 +164,9 @@ module point_port (
     // -------------------------------------------------------------------------
     // Bank writes, one SRAM per pair of words
     // -------------------------------------------------------------------------
-    wire even_beat = beat_valid_q & (beat_q != 4'd0) & ~beat_q[0];
-    wire [3:0] pair_index = (beat_q >> 1) - 4'd1;
-
-    assign fill_write = even_beat;
-    assign fill_sram = (pair_index >= 4'd3) ? pair_index[1:0] - 2'd3 : pair_index[1:0];
-    assign fill_field = (beat_q > 4'd6);
+    assign fill_write = fill_write_q;
+    assign fill_mask = fill_mask_q;
+    assign fill_field = fill_field_q;
     assign fill_data = {data_q, hold_q};
 
     assign pt_ready = ready_q & ~rst;

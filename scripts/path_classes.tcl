@@ -124,7 +124,7 @@ set capture       {u_memory_arbiter\.g_group\[[0-9]+\]\.(job|compute|bucket)_bit
 set sram_gates    {u_(bank[01]|bucket)_ram[0-2]\.u_clock_gate\.u_cell}
 
 # Inverter step
-set decision      {u_inverter\.(apply_(u|v|x1|x2)_[a-z]+|keep_(u|v|x1|x2))\$.*}
+set decision      {u_inverter\.(apply_(u|v|x1|x2)_[a-z]+|keep_(u|v|x1|x2))(\[[0-9]+\])?\$.*}
 set gcd_operands  {u_inverter\.g_slice\[[0-9]+\]\.(u_bits|minus_v_bits|x1_bits|minus_x2_bits)\[[0-9]+\]\$.*}
 
 # Crossings
