@@ -35,10 +35,8 @@ module gcd_inverter (
 
     function [FIELD_BITS-1:0] spread;
         input [DECISION_COPIES-1:0] copies;
-        integer bit_index;
         begin
-            for (bit_index = 0; bit_index < FIELD_BITS; bit_index = bit_index + 1)
-                spread[bit_index] = copies[bit_index / COPY_BITS];
+            spread = {{COPY_BITS{copies[3]}}, {COPY_BITS{copies[2]}}, {COPY_BITS{copies[1]}}, {COPY_BITS{copies[0]}}};
         end
     endfunction
 
