@@ -1,0 +1,3 @@
+tb/unit/bucket_port_tb.sv
+rtl/bucket_port.v
++incdir+rtl

@@ -1,0 +1,2 @@
+tb/unit/window_search_tb.sv
++incdir+rtl
