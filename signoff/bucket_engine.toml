@@ -69,7 +69,7 @@ from   = ["u_ring_node.u_snapshot.buffer_one", "u_ring_node.u_snapshot.buffer_ze
 reason = "snapshot buffers written only while the ring side selects the other one, selected by the synchronized buffer index"
 
 # =============================================================================
-# Release 1.3 against what integration holds from release 1.1
+# What integration holds from releases 1.1 and 1.3
 # =============================================================================
 
 # Pins and outline: the abstract must equal that of release 1.1
@@ -86,7 +86,8 @@ max    = 0.90
 
 # Workload power predicted for the SRAM clock gates, 50.10 mW, with 2% for
 # run-to-run noise. Release 1.2 gave 74.0 mW, of which 24.2 mW were SRAM
-# clock pins toggling in every cycle.
+# clock pins toggling in every cycle. The registers that release 1.4 adds
+# are predicted to take 0.10 mW more, which the goal still holds.
 [[goal]]
 figure = "power_mw"
 max    = 51.1
@@ -145,4 +146,29 @@ says    = "BENCH FAIL"
 [[fault]]
 patch   = "tests/faults/sram_gate_enable_high.patch"
 command = "make test-unit-sram_gating"
+says    = "BENCH FAIL"
+
+# =============================================================================
+# Faults of the release 1.4 logic
+# =============================================================================
+# Each new register group and the window searches have a unit bench of their
+# own, which each fault must fail.
+[[fault]]
+patch   = "tests/faults/window_search_top_tie_low.patch"
+command = "make test-unit-window_search"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/point_port_hold_frozen.patch"
+command = "make test-unit-point_port"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/bucket_port_head_ignores_ready.patch"
+command = "make test-unit-bucket_port"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/inverter_copy_x1_odd_stuck.patch"
+command = "make test-unit-inverter_copies"
 says    = "BENCH FAIL"
