@@ -120,17 +120,25 @@ $(addprefix model-,$(MODELS)): model-%: model/murphi/%.m
 
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants,faults
 
-.PHONY: ci signoff-ci model-test
+.PHONY: ci ci-1200 signoff-ci model-test
 
 model-test:
 	$(PYTHON) model/field.py
 	$(PYTHON) model/test_engine.py
 
 signoff-ci:
-	signoff run signoff/bucket_engine.toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci
+	signoff run signoff/$(LEVEL).toml --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff-ci$(GRADE_SUFFIX)
 
-ci: model-test test-units test-resets test-resets-bad signoff-ci flow-ci checks-ci
+# The 1.2 GHz grade repeats the checks that depend on its clock: its bench
+# at 0.833 ns and its flow through scan stitch with the closing checks.
+CI_1200_CHECKS ?= lock,design,bench
+
+ci: model-test test-units test-resets test-resets-bad signoff-ci flow-ci checks-ci ci-1200
 	@echo "ci: all checks passed"
+
+ci-1200:
+	$(MAKE) signoff-ci flow-ci GRADE=1200 SIGNOFF_CI_CHECKS=$(CI_1200_CHECKS)
+	$(MAKE) scan-sim sram-gates GRADE=1200 SCAN_NETLIST=$(BUILD)/flow_1200/7_scan_stitch.v SRAM_GATES_DB=$(BUILD)/flow_1200/7_scan_stitch.odb
 
 # =============================================================================
 # Hand-off views and sign-off
@@ -139,27 +147,37 @@ ci: model-test test-units test-resets test-resets-bad signoff-ci flow-ci checks-
 include tools/handoff.mk
 include tools/checks.mk
 
-.PHONY: signoff
+.PHONY: signoff signoff-level
 
-# Every stage is rebuilt to GDS, and the hand-off views are written, since the
-# sign-off's rebuilt check reads the abstract. The sign-off command and the own
-# checks then all run, even after one of them fails, so that one run shows
-# every miss.
+# Both grades are judged, one after the other, since two sign-off runs side
+# by side ran out of memory. For each, every stage is rebuilt to GDS and the
+# hand-off views are written, since the sign-off's rebuilt check reads the
+# abstract. The sign-off command and the own checks then all run, even after
+# one of them fails, so that one run shows every miss.
 SIGNOFF_JOBS ?= 8
+GRADES       ?= 1000 1200
 
 signoff:
+	@failed=""; \
+	for grade in $(GRADES); do \
+		$(MAKE) signoff-level GRADE=$$grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed at the grades$$failed"; exit 1; fi; \
+	echo "signoff: every grade passed the sign-off run and the own checks"
+
+signoff-level:
 	$(MAKE) final gds
 	$(MAKE) handoff
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	signoff run signoff/bucket_engine.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bucket_engine \
-		> $(BUILD)/signoff/bucket_engine.log 2>&1 || failed="$$failed sign-off"; \
-	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/bucket_engine.log; \
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LEVEL) \
+		> $(BUILD)/signoff/$(LEVEL).log 2>&1 || failed="$$failed sign-off"; \
+	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/$(LEVEL).log; \
 	for target in handoff-check measure path-classes sram-inputs sram-gates scan-sim xcheck checks-bad handoff-check-bad; do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: the sign-off run and the own checks passed"
+	if [ -n "$$failed" ]; then echo "signoff-level: $(LEVEL) failed:$$failed"; exit 1; fi; \
+	echo "signoff-level: $(LEVEL) passed the sign-off run and the own checks"
 
 # Own checks that CI can run on the stitched netlist, and their failing cases
 .PHONY: checks-ci
@@ -171,7 +189,7 @@ checks-ci: flow-ci
 
 # Pin, join, supply, power, clock arrival and scan chain tables of the
 # integration notes, from the final layout and the sign-off run of make signoff
-INTEGRATION_REPORT ?= $(BUILD)/signoff/bucket_engine
+INTEGRATION_REPORT ?= $(BUILD)/signoff/$(LEVEL)
 LAYOUT_RUN         ?= the layout of release 1.2 (commit f7353ca)
 SIGNOFF_RUN        ?= the whole sign-off run of release 1.2 (run 19)
 
@@ -182,6 +200,17 @@ integration-tables:
 		--report $(INTEGRATION_REPORT)/report.json --instances $(INTEGRATION_REPORT)/power/instances.tsv \
 		> $(BUILD)/integration_tables.txt
 	@echo "integration-tables: written to $(BUILD)/integration_tables.txt"
+
+# Workload power by group from the power report of a sign-off run, with the
+# cells of each instance pattern summed apart
+POWER_REPORT   ?= $(BUILD)/signoff/$(LEVEL)
+POWER_PATTERNS ?= u_inverter\.(apply|keep)_ u_point_port\.(beat_q|fill_) u_point_port\.data_q
+
+.PHONY: power-groups
+
+power-groups:
+	$(PYTHON) scripts/power_groups.py $(POWER_REPORT)/power/instances.tsv signoff/$(LEVEL).limits.toml \
+		$(foreach pattern,$(POWER_PATTERNS),--pattern '$(pattern)')
 
 # Small layout picture of the README, from the final layout
 .PHONY: picture
