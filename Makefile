@@ -60,6 +60,21 @@ BENCH_VERDICT   = grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! g
 
 bench-cases:
 	$(PYTHON) model/make_cases.py
+	$(PYTHON) tests/race/make_race_cases.py
+
+# The runs limits and infinity again, with the LIMIT race swept at a 12:1
+# clock ratio, as the 1.2 GHz grade runs them. Each must reach both sides of
+# the last beat, which the runs check themselves.
+RACE_1200_RUNS = limits_1200 infinity_1200
+
+.PHONY: test-race-1200
+
+test-race-1200:
+	@mkdir -p $(BENCH_DIR)
+	@failed=0; for name in $(RACE_1200_RUNS); do log=$(BENCH_DIR)/$$name.log; \
+	    if $(SIM_RUN) -f tb/bucket_engine.f --top bucket_engine_tb +test=$$name +period_ns=0.833 > $$log 2>&1 && $(BENCH_VERDICT); \
+	    then echo "PASS $$name: $$(grep -m 1 '^LIMIT race' $$log)"; else echo "FAIL $$name, see $$log"; failed=1; fi; \
+	done; exit $$failed
 
 test-bench:
 	@mkdir -p $(BENCH_DIR)
@@ -136,7 +151,7 @@ CI_1200_CHECKS ?= lock,design,bench
 ci: model-test test-units test-resets test-resets-bad signoff-ci flow-ci checks-ci ci-1200
 	@echo "ci: all checks passed"
 
-ci-1200:
+ci-1200: test-race-1200
 	$(MAKE) signoff-ci flow-ci GRADE=1200 SIGNOFF_CI_CHECKS=$(CI_1200_CHECKS)
 	$(MAKE) scan-sim sram-gates GRADE=1200 SCAN_NETLIST=$(BUILD)/flow_1200/7_scan_stitch.v SRAM_GATES_DB=$(BUILD)/flow_1200/7_scan_stitch.odb
 
@@ -173,7 +188,8 @@ signoff-level:
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LEVEL) \
 		> $(BUILD)/signoff/$(LEVEL).log 2>&1 || failed="$$failed sign-off"; \
 	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/$(LEVEL).log; \
-	for target in handoff-check measure path-classes sram-inputs sram-gates scan-sim xcheck checks-bad handoff-check-bad; do \
+	for target in handoff-check measure path-classes sram-inputs sram-gates scan-sim xcheck checks-bad handoff-check-bad \
+		$(if $(filter 1200,$(GRADE)),test-race-1200); do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-level: $(LEVEL) failed:$$failed"; exit 1; fi; \

@@ -73,6 +73,19 @@ from   = ["u_ring_node.u_snapshot.buffer_one", "u_ring_node.u_snapshot.buffer_ze
 reason = "snapshot buffers written only while the ring side selects the other one, selected by the synchronized buffer index"
 
 # =============================================================================
+# LIMIT races at the grade's clock ratio
+# =============================================================================
+# The locked runs limits and infinity sweep a point's start in clk cycles
+# against a LIMIT write timed in ring cycles, so that the sweep straddles the
+# write only at a 10:1 ratio. These runs repeat both with the sweep scaled to
+# 12:1 and must reach both sides.
+[[extra_bench]]
+top      = "bucket_engine_tb"
+files    = ["tb/bucket_engine_tb.sv"]
+inc      = ["tb", "rtl"]
+plusargs = ["+test=limits_1200", "+test=infinity_1200"]
+
+# =============================================================================
 # What integration holds for both grades
 # =============================================================================
 
