@@ -232,7 +232,7 @@ power-groups:
 .PHONY: picture
 
 picture:
-	STAGE=final/bucket_engine RESOLUTION=0.5 OUTPUT=doc/images/bucket_engine.png \
+	STAGE=final/bucket_engine RESOLUTION=0.5 OUTPUT=doc/images/$(LEVEL).png \
 		QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 # Nets through the global-route edges over capacity, on the final layout
