@@ -15,7 +15,10 @@ requirements and the plan, and a second time later from the plan and the
 requirements alone. Each finding is listed in the following table with its
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Rows ECO1-1 to ECO1-3 name make targets of release 1.1,
-which are run at its commit (61ba4dd) and left the tree in release 1.2.
+which are run at its commit (61ba4dd) and left the tree in release 1.2. Rows
+REL14-1 to REL14-5 come from the review of the 1.2 GHz grade (plan section
+16), made with the requirements, the plan, both limits files and the
+repository at release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +272,69 @@ which are run at its commit (61ba4dd) and left the tree in release 1.2.
      - make sram-gates on the placed and final 1.3 layouts (9 SRAMs behind 9
        gates); make sram-gates-bad, in which a clock pin moved past its gate
        and two SRAMs on one gate each fail (runs 22 and 24).
+   * - REL14-1
+     - The first entry of the limits that matches binds each key. An entry
+       for the bucket port that gave only shares of the period left its
+       budgets to the trailing entry for every port, at 417 ps, so an SDC at
+       the planned 375 ps would fail the sdc check and 417 ps would take
+       bk_in from about -13 to -55 ps.
+     - high
+     - The limits of the 1.2 GHz grade give pt_* 0.417 ns and bk_* 0.375 ns
+       ahead of the entry for every port, with the shares beside them.
+       constraints/func_1200.sdc sets 417 ps west and 375 ps east.
+     - Sdc check of the 1.2 GHz level with 417 ps west and 375 ps east
+       (run 28); bk_in keeps +54.0 ps of setup at SS (run 26).
+   * - REL14-2
+     - The drop of release 1.3 (0.82%) fell only 0.04% when the SRAM gates
+       removed 23.9 mW, so it comes from the standard cells of the middle
+       channel. Scaled by 1.2 it would reach 0.95 to 1.0%, over the 0.90%
+       given to the chip, with no remedy planned.
+     - high
+     - The drop is predicted with the power from a routed trial at 833 ps
+       (0.736%), and the 1.2 GHz grade's goal of 0.75% is the share given
+       to the chip for that variant. No denser straps were needed.
+     - Power and IR checks on the trial of the unchanged RTL at 833 ps
+       (0.734%, run 25) and on the 1.4 layout (0.735%); whole sign-off with
+       the drop goal (run 28).
+   * - REL14-3
+     - A prediction from the 1.3 groups scaled by the clock, with 2%,
+       leaves about 1.2 mW for the sizing, SLVT, tree, hold buffers and the
+       registers that the fixes add, and 1,150 write-data flops clocked in
+       every cycle would take about that alone. The 1.0 GHz grade rebuilt
+       from the same RTL has 0.77 mW left under 51.1 mW.
+     - medium
+     - The 1.2 GHz prediction is taken by group from the trial at 833 ps,
+       plus each added register group counted cell by cell (61.06 mW), and
+       every added group is clocked only when it loads. No write-data
+       registers were added. The 1.0 GHz prediction (50.43 mW) stays under
+       51.1 mW.
+     - Power check on the 1.4 layout at 1.2 GHz (60.69 mW against 61.06
+       mW); whole sign-off power of both grades (runs 27 and 28).
+   * - REL14-4
+     - The sign-off's bench, netlist simulations, coverage and mutants take
+       the clocks of the design file, where clk is 1.0 ns, so the 1.2 GHz
+       level would check its function at a 10:1 clock ratio and never
+       exercise the ring crossings at 12:1.
+     - medium
+     - The level has a design file of its own with clk at 0.833 ns. At
+       12:1 the locked runs limits and infinity no longer straddle the
+       LIMIT write with their sweep, so they stay as pending rows, and the
+       same runs with the sweep scaled to 12:1 run as an extra bench and in
+       make test-race-1200.
+     - Bench item of the 1.2 GHz level: the runs applied clk at 0.834 ns,
+       ten of the twelve runs pass and limits and infinity fail only on
+       their sweep summary, as with the 1.3 RTL; the scaled runs pass with
+       5 points closing their batch and 12 leaving it open (run 28).
+   * - REL14-5
+     - Each quotient copy's input is formed in the same cycle from the
+       accumulator's low digit, so more copies cannot take a stage. They
+       would load that net and move the farthest copy away, which worsens
+       a class projected at -5 ps.
+     - medium
+     - The quotient copies stay four, and the repairs drive their source
+       net. More copies would serve the operand digit broadcasts only, and
+       the layouts did not call for them.
+     - make path-classes at SS: quotient_mul0 and mul1 from +0.4 and -5.1
+       ps on the 1.3 layout at 833 ps to +92.6 and +136.7 ps on the 1.2 GHz
+       layout; broadcast_mul0 and mul1 from -26.9 and -48.4 to +59.2 and
+       +101.9 ps (runs 25 and 26).

@@ -31,7 +31,7 @@ outputs are launched on the rising edge of the clock named.
 ============== ===== ===== ========== ======= =====================================
 Port           Dir   Width Clock      Edge    Function
 ============== ===== ===== ========== ======= =====================================
-clk            in    1     --         west    compute clock, 1.0 GHz
+clk            in    1     --         west    compute clock, 1.0 or 1.2 GHz by grade
 rst_n          in    1     async      west    compute reset, active low
 pt_valid       in    1     clk        west    point beat valid
 pt_ready       out   1     clk        west    point beat accepted when both high
@@ -50,6 +50,20 @@ scan_en        in    1     clk        north   scan shift enable, 0 in operation
 scan_in        in    8     clk        north   scan chain inputs (chain 7 on ring_clk)
 scan_out       out   8     clk        south   scan chain outputs (chain 7 on ring_clk)
 ============== ===== ===== ========== ======= =====================================
+
+The engine comes in two speed grades of one function, pins and outline,
+which differ only in the compute clock and the timing of the ports on it,
+as the following table shows. Port times count from the mean arrival of clk
+at the registers and give the share of the period that lies outside the
+block.
+
+============ ========== ======================= ========================
+Grade        clk        pt_valid, pt_data,      bk_ready, bk_valid,
+                        pt_ready                bk_data
+============ ========== ======================= ========================
+1.0 GHz      1.000 ns   500 ps each way (50%)   450 ps each way (45%)
+1.2 GHz      0.833 ns   417 ps each way (50%)   375 ps each way (45%)
+============ ========== ======================= ========================
 
 The clock ring_clk must run at most a quarter of the frequency of clk.
 test_mode and scan_en must be 0 in operation. scan_in is ignored and scan_out
@@ -447,4 +461,9 @@ Release Change
         50 mW. In scan shift the SRAMs are clocked in every cycle, as before.
         The layout, the timing and parasitic views and the scan chains are new
         (integration notes, section 12).
+1.4     no change of function, ports or pins. A 1.2 GHz grade is added beside
+        the 1.0 GHz grade, with the port times of section 2. Cycle counts at
+        the ports are those of release 1.3 in both grades. Both layouts, their
+        timing and parasitic views and their scan chains are new (integration
+        notes, section 13).
 ======= ======================================================================

@@ -445,6 +445,18 @@ SRAM clock gate structure                 make sram-gates,         one gate per 
 SRAM input slack                          make sram-inputs,        setup and hold at every SRAM input pin and gate enable, both
                                           make path-classes        modes, SS and FF
 Protocol models                           make model               both Murphi models
+Window search unit bench                  make test-units          both searches of window_search.vh against plain loops over
+                                                                   every bound, for empty, full, single-entry, paired, sparse
+                                                                   and dense masks
+Point port unit bench                     make test-units          bank write pairs, SRAM selects and fields, records, range
+                                                                   and drop count, pt_ready around resets and fill blocks
+Bucket port unit bench                    make test-units          order, single delivery and held data under random
+                                                                   back-pressure and delivery rates
+Inverter decision copies unit bench       make test-units          the four copies of each decision register equal in every
+                                                                   cycle, results against an own inverse, with stalls
+Faults of the release 1.4 logic           signoff faults           a search tie rule, a frozen hold word, a head register that
+                                                                   ignores bk_ready and one stuck decision copy must each fail
+                                                                   their unit bench
 ========================================= ======================== ===========================================================
 
 14 Point at infinity and release 1.2
@@ -559,3 +571,113 @@ The nine pins then take 0.34 mW in place of 24.22 mW, and the workload power
 is predicted at 50.10 mW. The sign-off configuration holds power_mw to this
 figure with 2% for run-to-run noise (51.1 mW), and keeps the goals on the
 static drop (0.90%) and on the mean clk arrival (240.9 to 260.9 ps).
+
+16 Speed grades and release 1.4
+===============================
+
+Release 1.4 adds a 1.2 GHz grade of the engine for the chip variant that
+pairs with 9.6 Gb/s HBM3E, whose one-eighth rate is 1.2 GHz. Both grades are
+built from one RTL and one set of scripts and drop into the same column
+slot: function, memories, pins, outline, floorplan and grid are those of
+release 1.3, and the ring and scan clocks stay at 100 MHz.
+
+16.1 Grades
+-----------
+
+The grade setting (make's GRADE, 1000 or 1200) picks the functional
+constraints, the build, check and hand-off folders and the sign-off level,
+as the following table shows. The 1.2 GHz grade keeps the 1.0 GHz grade's
+shares of the period at the point and bucket ports.
+
+=================== =========================== ===============================
+Setting             1.0 GHz grade               1.2 GHz grade
+=================== =========================== ===============================
+Sign-off level      bucket_engine               bucket_engine_1200
+Design file         design.json                 design_1200.json
+clk period          1000 ps                     833 ps
+Point port budget   500 ps (50%)                417 ps (50%)
+Bucket port budget  450 ps (45%)                375 ps (45%)
+Other clk ports     500 ps                      417 ps
+Functional SDC      constraints/func.sdc        constraints/func_1200.sdc
+Build folders       build/flow, checks, handoff build/flow_1200, checks_1200,
+                                                handoff_1200
+=================== =========================== ===============================
+
+Both functional files set these figures and read the shared port
+constraints (constraints/func_ports.sdc). The shift mode is common to both.
+The repair margins and the threshold-voltage mix of the flow are the same
+for both grades, since the 1.2 GHz grade closed with them at 11.2% SLVT
+(run 26). The 1.2 GHz level's design file differs from design.json only in
+the clk period, so that its bench, netlist simulations, coverage and mutants
+run at the grade's clock ratio.
+
+16.2 Logic
+----------
+
+Timed at 833 ps, the layout of release 1.3 missed in the classes that the
+following table lists (run 25). Built again at 833 ps, the same RTL met
+every class, but only with 15.9% SLVT and +16.8 ps of setup, and synthesis
+reported the clock out of reach. Each class was therefore fixed at its cause
+with no change of cycle behaviour at a unit's ports.
+
+================= ========== ====================================================
+Class             1.3 at 833 Fix
+================= ========== ====================================================
+Window compare    -141.1 ps  the searches of the previous and next chain entry
+                             reduce in six-level trees (window_search.vh) in
+                             place of a priority chain along the 64 entries
+SRAM inputs       -81.9 ps   the point port registers the bank write, its
+                             one-hot SRAM select and its field as the beat is
+                             taken, so the write data selects leave registers
+SRAM gate enables -36.7 ps   the same registered select
+Point input       -47.9 ps   data_q loads pt_data in every cycle with no logic in
+                             front, and the previous word moves to hold_q in the
+                             cycle after a beat
+Broadcasts        -48.4 ps   none in the RTL: the rebuilt layouts give +59 ps or
+                             more
+Inverter decision -43.8 ps   four copies of each decision register, each
+                             selecting 96 of the 384 columns
+Bucket input      -12.9 ps   the next state of the skid buffer is formed for both
+                             values of bk_ready, which then only selects
+Quotient copies   -5.1 ps    none: the copies stay four and the repairs drive
+                             their source (REL14-5)
+================= ========== ====================================================
+
+The new register groups are clocked only when they load: the bank write
+select and field, with beat_q, behind a clock gate opened by the beat's
+acceptance, and the decision copies behind the inverter's control gate,
+which the stall closes. No multicycle path or other exception was added,
+and none covers the stall or the broadcasts. The multiplier is unchanged,
+so its product latency stays 384/d + 7 cycles.
+
+16.3 Power and drop
+-------------------
+
+The workload power of the 1.2 GHz grade was predicted from the sign-off's
+power check on the unchanged RTL routed at 833 ps (run 25), 60.93 mW with
+the SRAM planning figure at 3.6 mW, plus the registers that the fixes add,
+each counted at the power of its neighbours in that run: 57 decision copies
+at 1.34 uW, five bank write registers and their gate at about 3 uW each, and
+data_q loading in every cycle at up to 0.5 uW more a bit. That gives 61.06 mW. The 1.0 GHz grade was predicted in the same way from
+release 1.3 (50.33 mW, run 23) with the same groups at their 1.0 GHz
+figures, 50.43 mW, under the 51.1 mW that integration holds.
+
+The static drop of that trial was 0.734% on VSS and 0.698% on VDD, below the
+0.817% of release 1.3 although the standard cells drew a fifth more. In both
+layouts the worst spot lies at a leaf buffer of the clock tree in the middle
+channel, so the drop follows the current near that spot more than the total.
+Scaled with the predicted power it is 0.736%, so the 1.2 GHz grade holds
+0.75% and gives that share of the 3% to the chip for the 1.2 GHz variant
+(REL14-2). No denser straps are needed over the middle channel. The review's
+estimate of 0.95 to 1.0% scaled release 1.3's drop with the total power,
+which the trial did not bear out. The signed-off figures of both grades are
+in runs 27 and 28.
+
+The two goals of each grade are given in the following table.
+
+======== ====================== ===================== ======================
+Grade    Power prediction       Power goal            Drop goal
+======== ====================== ===================== ======================
+1.0 GHz  50.43 mW               51.1 mW (release 1.3) 0.90% (release 1.1)
+1.2 GHz  61.06 mW               62.3 mW               0.75%
+======== ====================== ===================== ======================

@@ -25,3 +25,7 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 22_release_1_3_layout,86b1df1,2,layout,84216,12101.6,56.4,25.9,0,5.8,0,0,SRAM clock gates in place of the SRAM clock buffers; flow figures; second build at place density 0.605 for run-to-run noise (setup +19.5 ps); hold buffers 1288
 23_release_1_3_signoff,342ba65,2,signoff,84216,12101.6,56.8,32.2,0,5.7,0,0,whole sign-off of release 1.3 PASS (30 checks) with rebuilt; goals on drop 0.82% / power 50.33 mW (goal 51.1) / clk arrival 245.1 ps; faults 9 of 9; figures recorded
 24_release_1_3,6ec3bda,2,release,84216,12101.6,56.8,32.2,0,5.7,0,0,fresh clone: every stage rebuilt with equal netlists and DEF; make signoff PASS (31 checks with record) and own checks pass; --release PASS; CI passed in 9.5 min
+25_release_1_4_measure,8e7979a,2,measure,86522,,,-141.1,,5.8,,,release 1.3 layout timed at 833 ps with the 1.2 GHz constraints: nine classes miss (window compare -141.1 ps; 2685 failing endpoints); the unchanged RTL built at 833 ps meets every class at +16.8 ps with 15.9% SLVT; its power 60.93 mW and drop 0.734% predict the grade
+26_release_1_4_layout,3322a74,2,layout,82176,11911.8,56.0,23.9,0,8.1,0,0,1.0 GHz grade from synthesis of the 1.4 RTL; flow figures; second build at place density 0.605 (+29.5 ps); hold buffers 1887
+26_release_1_4_layout,3322a74,2,layout,86805,,57.0,21.4,0,5.7,0,0,1.2 GHz grade from synthesis of the 1.4 RTL; flow figures; SLVT 11.2%; second build at place density 0.605 (+18.3 ps); hold buffers 1499
+27_release_1_4_signoff_1000,d45e371,2,signoff,82176,11911.8,56.3,33.7,0,7.4,0,0,whole sign-off of the 1.0 GHz grade PASS (30 checks) with rebuilt; goals on drop 0.69% / power 49.49 mW (goal 51.1) / clk arrival 254.9 ps; faults 13 of 13; figures recorded

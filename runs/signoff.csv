@@ -2,19 +2,19 @@ name,figure,value
 bucket_engine,batch_latencies,208.045
 bucket_engine,bench_batch_cycles,41609
 bucket_engine,bench_digit_bits,2
-bucket_engine,cell_area_um2,12101.6
+bucket_engine,cell_area_um2,11911.8
 bucket_engine,core_area_um2,43830.7
 bucket_engine,die_area_um2,46111.5
-bucket_engine,excepted_endpoints,2928
+bucket_engine,excepted_endpoints,2784
 bucket_engine,exceptions,10
-bucket_engine,hold_slack_ns,0.005723
+bucket_engine,hold_slack_ns,0.007418
 bucket_engine,max_delays_ns,11
 bucket_engine,period_ns,1
-bucket_engine,power_mw,50.3303
-bucket_engine,setup_slack_ns,0.032177
-bucket_engine,synth_cells,73101
-bucket_engine,timed_endpoints,55496
-bucket_engine,wire_length_um,732358
+bucket_engine,power_mw,49.4937
+bucket_engine,setup_slack_ns,0.033739
+bucket_engine,synth_cells,71339
+bucket_engine,timed_endpoints,55710
+bucket_engine,wire_length_um,716296
 bucket_engine_eco1,batch_latencies,208.045
 bucket_engine_eco1,bench_batch_cycles,41609
 bucket_engine_eco1,bench_digit_bits,2
