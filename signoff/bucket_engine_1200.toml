@@ -119,30 +119,38 @@ max    = 0.2609
 # Faults of the infinity flag
 # =============================================================================
 # The sign-off draw of mutants takes none in the flag logic, so these are
-# planted by hand. Each must fail the infinity run.
+# planted by hand. The locked infinity run fails its own sweep summary at
+# this grade's clock, so each fault must fail the same run with the sweep
+# scaled to 12:1.
 [[fault]]
-patch = "tests/faults/infinity_stuck_at_0.patch"
-fails = "bench:run/test=infinity"
+patch   = "tests/faults/infinity_stuck_at_0.patch"
+command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
+says    = "FAIL infinity_1200"
 
 [[fault]]
-patch = "tests/faults/infinity_stuck_at_1.patch"
-fails = "bench:run/test=infinity"
+patch   = "tests/faults/infinity_stuck_at_1.patch"
+command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
+says    = "FAIL infinity_1200"
 
 [[fault]]
-patch = "tests/faults/infinity_other_bit.patch"
-fails = "bench:run/test=infinity"
+patch   = "tests/faults/infinity_other_bit.patch"
+command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
+says    = "FAIL infinity_1200"
 
 [[fault]]
-patch = "tests/faults/infinity_inverted.patch"
-fails = "bench:run/test=infinity"
+patch   = "tests/faults/infinity_inverted.patch"
+command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
+says    = "FAIL infinity_1200"
 
 [[fault]]
-patch = "tests/faults/drop_without_flag.patch"
-fails = "bench:run/test=infinity"
+patch   = "tests/faults/drop_without_flag.patch"
+command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
+says    = "FAIL infinity_1200"
 
 [[fault]]
-patch = "tests/faults/drops_enable_without_flag.patch"
-fails = "bench:run/test=infinity"
+patch   = "tests/faults/drops_enable_without_flag.patch"
+command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
+says    = "FAIL infinity_1200"
 
 # =============================================================================
 # Faults of the SRAM clock gates
