@@ -150,6 +150,14 @@ set clock_root_buffer  BUFx16f_ASAP7_75t_L
 set clock_buffers      {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_max_skew     40
 set clock_max_slew     55
+
+# The tree builder may copy clock gates beside distant groups of their
+# registers, which keeps the mean clk arrival of the 1.0 GHz grade in the band
+# that the chip's tree holds (run 18). At 1.2 GHz it also copied the root
+# buffer north and south behind one more level and balanced every branch to
+# them, 12 ps later than a tree without copies (run 29), so that grade builds
+# its tree without.
+set clock_gate_copies  [expr {$grade == 1000}]
 set sram_clock_pin     clk
 
 # Each SRAM's clock gate drives its macro's 25 fF clock pin and the wire that
