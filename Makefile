@@ -215,6 +215,7 @@ SIGNOFF_RUN        ?= the whole sign-off run of release 1.2 (run 19)
 integration-tables:
 	$(PYTHON) scripts/integration_tables.py --layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" \
 		--report $(INTEGRATION_REPORT)/report.json --instances $(INTEGRATION_REPORT)/power/instances.tsv \
+		--def $(FLOW_DIR)/final/bucket_engine.def --chains $(FLOW_DIR)/7_scan_stitch.chains --limits signoff/$(LEVEL).limits.toml \
 		> $(BUILD)/integration_tables.txt
 	@echo "integration-tables: written to $(BUILD)/integration_tables.txt"
 
