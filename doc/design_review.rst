@@ -282,8 +282,13 @@ repository at release 1.3.
      - The limits of the 1.2 GHz grade give pt_* 0.417 ns and bk_* 0.375 ns
        ahead of the entry for every port, with the shares beside them.
        constraints/func_1200.sdc sets 417 ps west and 375 ps east.
-     - Sdc check of the 1.2 GHz level with 417 ps west and 375 ps east
-       (run 28); bk_in keeps +54.0 ps of setup at SS (run 26).
+     - Sdc check of the 1.2 GHz level: it refuses an entry that gives both
+       the ns bound and the share ("input_pct takes two numbers ... in
+       place of input_ns"), so it judges no port budget of the level, and
+       the four items are pending rows (run 28). make port-budgets holds
+       all 132 pt_* and bk_* delays of the written SDC to 417 and 375 ps,
+       and fails on a copy cut to 300 ps; bk_in keeps +72.2 ps of setup at
+       SS (run 29).
    * - REL14-2
      - The drop of release 1.3 (0.82%) fell only 0.04% when the SRAM gates
        removed 23.9 mW, so it comes from the standard cells of the middle
@@ -292,10 +297,12 @@ repository at release 1.3.
      - high
      - The drop is predicted with the power from a routed trial at 833 ps
        (0.736%), and the 1.2 GHz grade's goal of 0.75% is the share given
-       to the chip for that variant. No denser straps were needed.
+       to the chip for that variant. Denser straps were not tried.
      - Power and IR checks on the trial of the unchanged RTL at 833 ps
-       (0.734%, run 25) and on the 1.4 layout (0.735%); whole sign-off with
-       the drop goal (run 28).
+       (0.734%, run 25) and on the first 1.4 layout (0.735%, run 28). The
+       layout built without gate copies (run 29) drops 0.776%, over the
+       goal, at a clock leaf buffer; the miss is a pending row and the chip
+       is given 0.78%.
    * - REL14-3
      - A prediction from the 1.3 groups scaled by the clock, with 2%,
        leaves about 1.2 mW for the sizing, SLVT, tree, hold buffers and the
@@ -308,8 +315,8 @@ repository at release 1.3.
        every added group is clocked only when it loads. No write-data
        registers were added. The 1.0 GHz prediction (50.43 mW) stays under
        51.1 mW.
-     - Power check on the 1.4 layout at 1.2 GHz (60.69 mW against 61.06
-       mW); whole sign-off power of both grades (runs 27 and 28).
+     - Whole sign-off power of both grades: 49.49 mW against 50.43 mW
+       predicted (run 27) and 61.07 mW against 61.06 mW (run 29).
    * - REL14-4
      - The sign-off's bench, netlist simulations, coverage and mutants take
        the clocks of the design file, where clk is 1.0 ns, so the 1.2 GHz
@@ -324,7 +331,10 @@ repository at release 1.3.
      - Bench item of the 1.2 GHz level: the runs applied clk at 0.834 ns,
        ten of the twelve runs pass and limits and infinity fail only on
        their sweep summary, as with the 1.3 RTL; the scaled runs pass with
-       5 points closing their batch and 12 leaving it open (run 28).
+       5 points closing their batch and 12 leaving it open (runs 28 and
+       29). The level's coverage and mutant draws stop on the same two runs
+       and are pending rows; the 1.0 GHz level draws both on the same RTL
+       (run 27).
    * - REL14-5
      - Each quotient copy's input is formed in the same cycle from the
        accumulator's low digit, so more copies cannot take a stage. They
@@ -335,6 +345,6 @@ repository at release 1.3.
        net. More copies would serve the operand digit broadcasts only, and
        the layouts did not call for them.
      - make path-classes at SS: quotient_mul0 and mul1 from +0.4 and -5.1
-       ps on the 1.3 layout at 833 ps to +92.6 and +136.7 ps on the 1.2 GHz
-       layout; broadcast_mul0 and mul1 from -26.9 and -48.4 to +59.2 and
-       +101.9 ps (runs 25 and 26).
+       ps on the 1.3 layout at 833 ps to +110.6 and +121.1 ps on the 1.2
+       GHz layout; broadcast_mul0 and mul1 from -26.9 and -48.4 to +73.3 and
+       +89.3 ps (runs 25 and 29).

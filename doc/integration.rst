@@ -10,18 +10,20 @@ bucket_engine integration notes
 The bucket engine is one of the 64 engines in the column of the multi-scalar
 multiplication unit, between the point-distribution network on the west and
 the bucket-reduction unit on the east. It is one flat ASAP7 macro with nine
-fakeram_256x128 SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C, 5% OCV).
-These notes describe release 1.3, whose layout was built at commit 86b1df1
-and signed off by the whole sign-off run of run 23. Section 12 lists what
-changed for integration since release 1.2, and sections 10 and 11 what
-changed in the releases before. The tables printed by the
+fakeram_256x128 SRAMs, closed at SS (0.63 V, 100 C, 5% OCV) in two speed
+grades of one RTL, pins and outline: 1.0 GHz and 1.2 GHz. These notes
+describe release 1.4. Sections 1 to 9 give the 1.0 GHz grade, whose layout
+was built at commit 3322a74 (run 26) and signed off by run 27, and section
+13 gives what differs in the 1.2 GHz grade (layout of commit aaa0caa, run
+29). Sections 10 to 12 list
+what changed for integration in the releases before. The tables printed by the
 generator described under Generated tables carry a comment saying so in the
 source of this document.
 
 1 Outline and placement
 =======================
 
-In the layout of release 1.3 the block is 108.918 um wide and
+In both grades of release 1.4 the block is 108.918 um wide and
 423.36 um tall, with its core 2.16 um inside each edge (104.598 x 419.04 um).
 It is placed in orientation N in all 64 engines. The point port then faces
 west, the bucket port faces east, and the ring enters on the north edge and
@@ -46,9 +48,9 @@ for this channel.
 
 .. Printed by scripts/integration_tables.py (pins)
 
-The signal pins of the layout of release 1.3 (commit 86b1df1) are listed by
-edge in the following table. Positions are pin centres along the edge, in um
-from the south-west corner of the block.
+The signal pins of the layout of the 1.0 GHz grade of release 1.4 (commit
+3322a74, run 26) are listed by edge in the following table. Positions are pin
+centres along the edge, in um from the south-west corner of the block.
 
 ===== =================== ====== ===== ========= ======= ====
 Edge  Ports               Dir    Layer From (um) To (um) Pins
@@ -89,8 +91,8 @@ are the ends of the ring and of the chains at the chip.
 .. Printed by scripts/integration_tables.py (joins)
 
 The ports that meet between an engine and the engine south of it are given in
-the following table, with x ranges from the layout of release 1.3 (commit
-86b1df1).
+the following table, with x ranges from the layout of the 1.0 GHz grade of
+release 1.4 (commit 3322a74, run 26).
 
 ======================== ================== ======================== ================== ===================
 South port, engine above x (um)             North port, engine below x (um)             Largest offset (um)
@@ -101,8 +103,8 @@ scan_out[6:0]            106.860 to 108.108 scan_in[6:0]             106.860 to 
 scan_out[7]              0.780 to 0.780     scan_in[7]               0.780 to 0.780     0.000
 ======================== ================== ======================== ================== ===================
 
-In the layout of release 1.3 (commit 86b1df1), no south pin shares its x
-position with a north pin of another signal.
+In the layout of the 1.0 GHz grade of release 1.4 (commit 3322a74, run 26), no
+south pin shares its x position with a north pin of another signal.
 
 3 Clocks
 ========
@@ -147,7 +149,9 @@ Scan, ring       scan_in[7]                      scan_out[7]                   r
 ================ =============================== ============================= ========= ========= ==========
 
 test_mode and scan_en are held by case analysis in both modes (see Scan and
-test) and are not timed as data. The reset pins may change at any time.
+test) and are not timed as data. The figures of column func are those of
+the 1.0 GHz grade; section 13.2 gives the 1.2 GHz grade's. The reset pins
+may change at any time.
 Outside test mode each reaches only the synchronizer of its clock, over a
 wire bounded to one compute period.
 
@@ -160,14 +164,14 @@ engines, and must be checked at the chip with the Liberty views.
 .. Printed by scripts/integration_tables.py (clock arrival)
 
 The mean arrival of each clock at the registers, counted from its clock pin,
-is given in the following table from the whole sign-off run of release 1.3
-(run 23).
+is given in the following table from the whole sign-off run of the 1.0 GHz
+grade of release 1.4 (run 27).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      245 ps 152 ps
-ring_clk 130 ps 89 ps
+clk      255 ps 162 ps
+ring_clk 141 ps 87 ps
 ======== ====== ======
 
 4 Resets
@@ -233,8 +237,9 @@ are pins on M9 straps.
 
 .. Printed by scripts/integration_tables.py (supply pins)
 
-The supply pins of the layout of release 1.3 (commit 86b1df1) are given in the
-following table, with strap centres in um from the west edge.
+The supply pins of the layout of the 1.0 GHz grade of release 1.4 (commit
+3322a74, run 26) are given in the following table, with strap centres in um
+from the west edge.
 
 === ===== ====== ======= ====== ================================ ===========
 Net Layer Width  Pitch   Straps Centres (um)                     Length
@@ -251,23 +256,23 @@ along their length and not only at the ends of the column.
 
 .. Printed by scripts/integration_tables.py (power)
 
-The power figures of the whole sign-off run of release 1.3 (run 23) are given
-in the following table, at SS in mode func with the activity of the workload
-run of the testbench.
+The power figures of the whole sign-off run of the 1.0 GHz grade of release
+1.4 (run 27) are given in the following table, at SS in mode func with the
+activity of the workload run of the testbench.
 
 ============================== =============== ==================================
 Figure                         Value           Note
 ============================== =============== ==================================
-Workload power, total          50.3 mW         3.22 W for 64 copies
-Workload power, standard cells 21.8 mW
+Workload power, total          49.5 mW         3.17 W for 64 copies
+Workload power, standard cells 21.0 mW
 Workload power, SRAMs          28.5 mW         9 SRAMs, the four rows below
 SRAMs, planning figure         27.0 mW         3 mW each
 SRAMs, clock pins              0.35 mW         typical view, internal power
 SRAMs, output nets             0.01 mW         switching power of the read data
 SRAMs, leakage                 1.16 mW         typical view
-Leakage, total                 1.89 mW         included in the workload power
-Static IR drop, VDD            0.79% (4.95 mV) 26% of 3%, leaving 2.21% (13.9 mV)
-Static IR drop, VSS            0.82% (5.15 mV) 27% of 3%, leaving 2.18% (13.8 mV)
+Leakage, total                 1.60 mW         included in the workload power
+Static IR drop, VDD            0.69% (4.35 mV) 23% of 3%, leaving 2.31% (14.6 mV)
+Static IR drop, VSS            0.62% (3.90 mV) 21% of 3%, leaving 2.38% (15.0 mV)
 ============================== =============== ==================================
 
 The budget of the chip is taken to be the limit per rail of the design
@@ -277,13 +282,14 @@ their drop at the M9 pins of the block within the share that the table
 leaves. The SRAM figures rest on the typical SRAM view and on the planning
 figure per SRAM, so the power and the drop are estimates. The
 activity comes from a simulation without cell delays, which leaves out glitch
-power. SLVT cells are 7.2% of the cells (limit 25%), as measured by make
-measure on the layout of release 1.3.
+power. SLVT cells are 3.6% of the cells (limit 25%), as measured by make
+measure on the layout of the 1.0 GHz grade, and 11.2% in the 1.2 GHz grade.
 
 The sign-off holds the block to the static drop that release 1.1 gave the
 chip, with 2% for the spread between layouts, at most 0.90% on each rail, so
 the chip may count on 2.10% of the 3% for its own drop. Since release 1.3
-it holds the workload power at 51.1 mW a copy (section 12.1).
+it holds the workload power at 51.1 mW a copy (section 12.1). The 1.2 GHz
+grade is held to 0.75% and 62.3 mW (section 13).
 
 6 Scan and test
 ===============
@@ -295,19 +301,20 @@ ring_clk, and are stitched by place after global placement.
 
 .. Printed by scripts/integration_tables.py (scan chains)
 
-The scan chains of the layout of release 1.3 (commit 86b1df1) are given in the
-following table, traced from scan_in to scan_out through the routed nets.
+The scan chains of the layout of the 1.0 GHz grade of release 1.4 (commit
+3322a74, run 26) are given in the following table, traced from scan_in to
+scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
 Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 ===== ======== ===== ========== =========== ================== =================
-0     clk      1,815 scan_in[0] scan_out[0] 0                  inverting
-1     clk      1,815 scan_in[1] scan_out[1] 0                  inverting
-2     clk      1,815 scan_in[2] scan_out[2] 0                  inverting
-3     clk      1,815 scan_in[3] scan_out[3] 0                  inverting
-4     clk      1,815 scan_in[4] scan_out[4] 0                  inverting
-5     clk      1,815 scan_in[5] scan_out[5] 0                  inverting
-6     clk      1,809 scan_in[6] scan_out[6] 0                  inverting
+0     clk      1,823 scan_in[0] scan_out[0] 0                  inverting
+1     clk      1,823 scan_in[1] scan_out[1] 0                  inverting
+2     clk      1,823 scan_in[2] scan_out[2] 0                  inverting
+3     clk      1,823 scan_in[3] scan_out[3] 0                  inverting
+4     clk      1,823 scan_in[4] scan_out[4] 0                  inverting
+5     clk      1,823 scan_in[5] scan_out[5] 0                  inverting
+6     clk      1,823 scan_in[6] scan_out[6] 0                  inverting
 7     ring_clk 61    scan_in[7] scan_out[7] 0                  inverting
 ===== ======== ===== ========== =========== ================== =================
 
@@ -317,8 +324,8 @@ so a chain inverts once at each flop. A chain of even length is therefore
 non-inverting from scan_in to scan_out and a chain of odd length inverts. The
 table gives the parity after tracing the routed nets, repair buffers included.
 The scan shift simulation (make scan-sim) checks the same rule on the final
-netlist, and it passed among the project checks of run 22 on the layout of
-release 1.3. A chain joined through n engines inverts when it
+netlist, and it passed on the final netlists of both grades of release
+1.4 (runs 27 and 29). A chain joined through n engines inverts when it
 inverts in one engine and n is odd.
 
 The test controls are used as the following table shows. test_mode is
@@ -335,15 +342,16 @@ scan_en    0           1     selects SI at all scan flops and holds all clock
 
 The specification and the constraints define no capture mode. With test_mode
 at 1 and scan_en at 0, a capture at up to 100 MHz would have its data paths
-covered by the func timing at 1.0 GHz and its reset bypass by the shift
-timing. This follows from the constraints and was not checked by a separate
-run. A capture at 1.0 GHz is not timed.
+covered by the func timing at the grade's clock and its reset bypass by the
+shift timing. This follows from the constraints and was not checked by a
+separate run. A capture at the functional clock is not timed.
 
 7 Hand-off views
 ================
 
 make handoff writes the views of the following table into build/handoff from
-the final layout of release 1.3. None of them is committed. Each timing view is written in a
+the final layout of the 1.0 GHz grade, and GRADE=1200 make handoff into
+build/handoff_1200 from that of the 1.2 GHz grade. None of them is committed. Each timing view is written in a
 session with the libraries of one corner alone, from copies of the
 constraints without the driving cells of the ports.
 
@@ -395,23 +403,31 @@ The following limits apply to the figures and views above.
   corner with a 10% derate. SRAM timing, power and IR drop are estimates.
   The kit has no SRAM layout, so the GDS holds the SRAMs as abstracts, and
   DRC and LVS take them as their LEF pins.
-* The DRC of the whole sign-off run of run 23 ran 258 rules of the ASAP7
-  deck on 95 of the 473 windows of the die, so the other windows are
-  unchecked. Its 48,940 markers lie in 13 rules that stock blocks break too
-  and were not judged.
+* The DRC of the whole sign-off run of the 1.0 GHz grade (run 27) ran 258
+  rules of the ASAP7 deck on 95 of the 473 windows of the die, so the other
+  windows are unchecked. Its 50,151 markers lie in 14 rules that stock
+  blocks break too and were not judged. Run 29 of the 1.2 GHz grade ran the
+  same windows and left 53,146 such markers.
 * The kit has no LVS deck. The same run traced the metal and vias of the GDS
-  to the pins of the cells (no short, no open net of 89,570, all 222 ports
+  to the pins of the cells (no short, no open net of 87,653, all 222 ports
   labelled) and extracted no device.
 * The kit has one set of RC rules, so the two parasitic files differ only in
   their corner.
 * No test patterns were generated, and fault coverage is not known.
-* The block has 84,216 placed cells in release 1.3, at the smallest allowed
-  digit width. The first estimate of 50,000 cells was below every unit's
+* The sign-off's constraints check of the 1.2 GHz grade judges no port
+  budget, because the grade's locked limits give each point and bucket
+  budget both in ns and as a share of the period, which the check refuses.
+  make port-budgets stands in (section 13.2).
+* The 1.2 GHz grade misses its drop goal of 0.75% with 0.78% (section
+  13.3), and its whole sign-off is open on the items of section 13.5.
+* The block has 82,176 placed cells in the 1.0 GHz grade and 86,805 in the
+  1.2 GHz grade of release 1.4, at the smallest allowed digit width. The first estimate of 50,000 cells was below every unit's
   synthesized size, and the plan now gives about 84,000.
 * Five mutants survive the sign-off draw of mutants, each for a written reason,
   and each fails a check outside that draw (run 06).
-* Hold at FF keeps 5.7 ps on extracted wires, since the repairs aim at a
-  5 ps margin and the ECO stage at 2 ps (run 09).
+* Hold at FF keeps 7.4 ps in the 1.0 GHz grade and 5.8 ps in the
+  1.2 GHz grade on extracted wires, since the repairs aim at a 5 ps margin
+  and the ECO stage at 2 ps (run 09).
 * The SRAM power rests on the typical view's energy per clock edge and on
   the enable shares of the workload run. Another workload gives another
   figure (section 12.1).
@@ -430,9 +446,12 @@ pasted in place, with the run names set to the new runs:
 
 ::
 
-   make integration-tables INTEGRATION_REPORT=build/signoff-rec13 \
-       LAYOUT_RUN="the layout of release 1.3 (commit 86b1df1)" \
-       SIGNOFF_RUN="the whole sign-off run of release 1.3 (run 23)"
+   make integration-tables INTEGRATION_REPORT=build/signoff/bucket_engine \
+       LAYOUT_RUN="the layout of the 1.0 GHz grade of release 1.4 (commit 3322a74, run 26)" \
+       SIGNOFF_RUN="the whole sign-off run of the 1.0 GHz grade of release 1.4 (run 27)"
+
+With GRADE=1200 the same target reads the 1.2 GHz grade's layout and
+sign-off run, whose tables stand in section 13.
 
 The scan chain table of section 10.2 was printed at commit 61ba4dd from the
 ECO layout of release 1.1.
@@ -609,3 +628,148 @@ ring port, because the tree builder gave the ring registers more leaf
 buffers behind a smaller driver (run 22). Each SRAM's clock now passes a clock
 gate in place of a buffer at the same level of the tree, with the same
 arrival range. The timing views carry no new pins or arcs.
+
+13 Changes in release 1.4 and the 1.2 GHz grade
+===============================================
+
+Release 1.4 adds a 1.2 GHz grade of the engine for the chip variant that
+pairs with 9.6 Gb/s HBM3E, beside the 1.0 GHz grade. Both grades have the
+function, ports, pins, outline, power grid and SRAMs of release 1.3, and the
+abstract of each equals that of release 1.1 byte for byte (runs 27 and 29),
+so one column slot serves both variants. The GDS, the netlist, the SPEF,
+the Liberty views and the scan chains of both grades are new and must
+replace those of release 1.3. Test patterns of release 1.3 do not apply.
+
+13.1 Power
+----------
+
+The workload power and leakage of each grade, for one copy and for the 64
+copies of the column, are given in the following table, at SS with the
+activity of the workload run at the grade's clock.
+
+======== ============== ================= ============ ===================
+Grade    Power, 1 copy  Power, 64 copies  Leakage, 1   Leakage, 64 copies
+======== ============== ================= ============ ===================
+1.0 GHz  49.5 mW        3.17 W            1.60 mW      102 mW
+1.2 GHz  61.1 mW        3.91 W            2.13 mW      136 mW
+======== ============== ================= ============ ===================
+
+Each figure holds the SRAM planning figure, 3 mW a SRAM at 1.0 GHz and 3.6
+mW at 1.2 GHz, so the SRAM part is an estimate. The 1.2 GHz grade has three
+times the SLVT share of the 1.0 GHz grade (11.2% against 3.6% of the cells),
+which sets most of its extra leakage. The sign-off holds the 1.2 GHz grade
+to 62.3 mW a copy, its predicted 61.06 mW with 2%.
+
+13.2 Clocks and port budgets
+----------------------------
+
+In the 1.2 GHz grade clk runs at 0.833 ns in mode func, and ring_clk and
+both clocks in mode shift stay at 10 ns. The port budgets keep the 1.0 GHz
+grade's shares of the period, as the following table shows.
+
+================ ============ ========= ==========
+Interface        Clock        func      shift
+================ ============ ========= ==========
+Point port       clk          417 ps    4 ns
+Bucket port      clk          375 ps    4 ns
+Register ring    ring_clk     4 ns      4 ns
+Compute reset    clk          417 ps    4 ns
+Ring reset       ring_clk     417 ps    4 ns
+Scan, compute    clk          417 ps    4 ns
+Scan, ring       ring_clk     417 ps    4 ns
+================ ============ ========= ==========
+
+The sign-off's check of the constraints cannot read the point and bucket
+budgets from the 1.2 GHz grade's limits (section 8), so make port-budgets
+holds every pt_* and bk_* delay of the written constraints of that grade to
+417 ps and 375 ps. The mean arrival of clk at SS is 254.9 ps in the 1.0 GHz grade and 257.6 ps
+in the 1.2 GHz grade, both within 10 ps of release 1.1's 250.9 ps, so the
+chip's tree serves both. A second build of the 1.2 GHz grade came out at
+261.5 ps by the same measure (run 29), so that grade's margin to the band
+is small.
+
+.. Printed by scripts/integration_tables.py (clock arrival)
+
+The mean arrival of each clock at the registers, counted from its clock pin,
+is given in the following table from the whole sign-off run of the 1.2 GHz
+grade of release 1.4 (run 29).
+
+======== ====== ======
+Clock    SS     FF
+======== ====== ======
+clk      258 ps 161 ps
+ring_clk 110 ps 70 ps
+======== ====== ======
+
+13.3 Static drop
+----------------
+
+The static drop of the 1.2 GHz grade is 0.78% on VDD and 0.76% on VSS at its
+workload power, at a clock leaf buffer and at the clock root. The grade was
+planned to hold 0.75% a rail, the drop predicted from its first trial with
+2%, and misses that goal by 0.03%, which stays open (section 8). The chip
+must therefore count on 0.78% a rail for the 1.2 GHz variant, which leaves
+it 2.22% of the 3%, against 2.10% under the 1.0 GHz variant (0.90% held).
+The strap pitch and pins are those of section 5, and the power figures of
+this grade's sign-off run are given in the following table.
+
+.. Printed by scripts/integration_tables.py (power)
+
+The power figures of the whole sign-off run of the 1.2 GHz grade of release
+1.4 (run 29) are given in the following table, at SS in mode func with the
+activity of the workload run of the testbench.
+
+============================== =============== ==================================
+Figure                         Value           Note
+============================== =============== ==================================
+Workload power, total          61.1 mW         3.91 W for 64 copies
+Workload power, standard cells 27.1 mW
+Workload power, SRAMs          34.0 mW         9 SRAMs, the four rows below
+SRAMs, planning figure         32.4 mW         3.6 mW each
+SRAMs, clock pins              0.42 mW         typical view, internal power
+SRAMs, output nets             0.01 mW         switching power of the read data
+SRAMs, leakage                 1.16 mW         typical view
+Leakage, total                 2.13 mW         included in the workload power
+Static IR drop, VDD            0.78% (4.89 mV) 26% of 3%, leaving 2.22% (14.0 mV)
+Static IR drop, VSS            0.76% (4.78 mV) 25% of 3%, leaving 2.24% (14.1 mV)
+============================== =============== ==================================
+
+13.4 Scan chains
+----------------
+
+The chains of the 1.2 GHz grade have the lengths of the 1.0 GHz grade's,
+but were stitched by location in its own layout, so the flops at their ends
+and their order differ (chain 0, for example, starts at the ring node's
+acknowledge register), as the following table shows. Patterns must be
+generated for each grade's netlist.
+
+.. Printed by scripts/integration_tables.py (scan chains)
+
+The scan chains of the layout of the 1.2 GHz grade of release 1.4 (commit
+aaa0caa, run 29) are given in the following table, traced from scan_in to
+scan_out through the routed nets.
+
+===== ======== ===== ========== =========== ================== =================
+Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
+===== ======== ===== ========== =========== ================== =================
+0     clk      1,823 scan_in[0] scan_out[0] 0                  inverting
+1     clk      1,823 scan_in[1] scan_out[1] 0                  inverting
+2     clk      1,823 scan_in[2] scan_out[2] 0                  inverting
+3     clk      1,823 scan_in[3] scan_out[3] 0                  inverting
+4     clk      1,823 scan_in[4] scan_out[4] 0                  inverting
+5     clk      1,823 scan_in[5] scan_out[5] 0                  inverting
+6     clk      1,823 scan_in[6] scan_out[6] 0                  inverting
+7     ring_clk 61    scan_in[7] scan_out[7] 0                  inverting
+===== ======== ===== ========== =========== ================== =================
+
+13.5 Views and limits
+---------------------
+
+GRADE=1200 make handoff writes the views of section 7 for the 1.2 GHz grade
+into build/handoff_1200, and make handoff-check passed on them. The 1.2 GHz
+grade is not signed off. Its level has open the port budget items of the
+constraints check, the two locked bench runs whose LIMIT race sweep is set
+for a 10:1 clock ratio, the netlist simulations, coverage and mutant draws
+that those runs stop, and the drop goal of section 13.3 (run 29). Every
+timing, electrical, layout and power check of the level passes, and so do
+the thirteen faults.

@@ -606,8 +606,10 @@ Build folders       build/flow, checks, handoff build/flow_1200, checks_1200,
 Both functional files set these figures and read the shared port
 constraints (constraints/func_ports.sdc). The shift mode is common to both.
 The repair margins and the threshold-voltage mix of the flow are the same
-for both grades, since the 1.2 GHz grade closed with them at 11.2% SLVT
-(run 26). The 1.2 GHz level's design file differs from design.json only in
+for both grades, since the 1.2 GHz grade closed with them at 11.5% SLVT
+(run 29). The clock tree differs: the 1.2 GHz grade is built without
+copies of clock gates, with which the tree builder also copied the root
+buffer and put the mean clk arrival 5 ps over its band (run 28). The 1.2 GHz level's design file differs from design.json only in
 the clk period, so that its bench, netlist simulations, coverage and mutants
 run at the grade's clock ratio.
 
@@ -668,10 +670,12 @@ layouts the worst spot lies at a leaf buffer of the clock tree in the middle
 channel, so the drop follows the current near that spot more than the total.
 Scaled with the predicted power it is 0.736%, so the 1.2 GHz grade holds
 0.75% and gives that share of the 3% to the chip for the 1.2 GHz variant
-(REL14-2). No denser straps are needed over the middle channel. The review's
-estimate of 0.95 to 1.0% scaled release 1.3's drop with the total power,
-which the trial did not bear out. The signed-off figures of both grades are
-in runs 27 and 28.
+(REL14-2). The review's estimate of 0.95 to 1.0% scaled release 1.3's drop
+with the total power, which the trial did not bear out. The layout built
+without gate copies dropped 0.776% (run 29), over that goal, since its tree
+draws more current at the root and leaf buffers; the chip is given 0.78%
+for the 1.2 GHz variant and the miss stays open. Denser straps over the
+middle channel were not tried.
 
 The two goals of each grade are given in the following table.
 

@@ -4,67 +4,71 @@
 zero-knowledge proving chip. It adds BLS12-377 G1 points into 128 buckets of a
 13-bit window, pairs each new point with its bucket's sum, and shares one field
 inversion among up to 64 additions of a batch. The block is one flat ASAP7 macro
-with nine 256 x 128 SRAMs, closed at 1.0 GHz at SS (0.63 V, 100 C, 5% OCV), in a
-4:1 north-south outline. Its behaviour at the ports is specified in
+with nine 256 x 128 SRAMs in a 4:1 north-south outline, closed at SS (0.63 V,
+100 C, 5% OCV) in two speed grades of one RTL: 1.0 GHz, and from release 1.4
+1.2 GHz for the chip variant with 9.6 Gb/s HBM3E. Both grades have the same
+function, pins and outline. Its behaviour at the ports is specified in
 [doc/interface.rst](doc/interface.rst), and its implementation in
-[doc/plan.rst](doc/plan.rst). Release 1.3 gates each SRAM's clock with its
-own enable, which takes the workload power from 74.0 mW to 50.3 mW, with the
-function, pins, outline and limits of release 1.2.
+[doc/plan.rst](doc/plan.rst).
 
-<img src="doc/images/bucket_engine.png" alt="Routed layout" width="120">
+<img src="doc/images/bucket_engine_1200.png" alt="Routed layout" width="120">
 
-The picture shows the routed block of release 1.3: bank SRAMs on the west
-edge, the bucket memory on the east edge, the arithmetic in the middle
-channel. It is made by `make picture` from the final layout.
+The picture shows the routed block of the 1.2 GHz grade of release 1.4: bank
+SRAMs on the west edge, the bucket memory on the east edge, the arithmetic
+in the middle channel. The 1.0 GHz grade's is doc/images/bucket_engine.png.
+Both are made by `make picture` (with GRADE=1200 for the second) from the
+final layouts.
 
 ## Targets and results
 
 The targets of the specification are set against the measured results of
-release 1.3 in the following table. The figures come from the whole sign-off
-run of release 1.3 (run 23, commit 342ba65, the layout of commit 86b1df1,
-runs/signoff.csv) and the project's own checks on the same layout (run 22),
-unless the last column names another run of [runs/](runs/). Run 22 compares
-each figure with release 1.2.
+both grades of release 1.4 in the following table. The figures come from
+the whole sign-off runs of the 1.0 GHz grade (run 27, level bucket_engine,
+layout of commit 3322a74, run 26) and of the 1.2 GHz grade (run 29, level
+bucket_engine_1200, layout of commit aaa0caa), unless the last column names
+another run of [runs/](runs/). The 1.2 GHz grade is not signed off: its
+level has open items, each a pending row (see Status).
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz, setup slack >= 0 | +32.2 ps | sign-off slack |
-| Hold at FF, 10 ps uncertainty | >= 0 | +5.7 ps (+21.2 ps at SS) | sign-off slack, make path-classes |
-| Ring clock, scan shift | 100 MHz | met | sign-off slack |
-| Port budgets | 500 ps west, 450 ps east, 4 ns ring | met, from the mean clock arrival (245 ps at SS) | sign-off sdc, clocks, slack |
-| Stall and digit broadcasts | no exception | none covers them; stall +308.5 ps setup at SS and +135.1 ps hold at FF, broadcasts +118.6 and +67.2 ps | make path-classes, run 22 |
-| SRAM inputs and SRAM gate enables | | inputs +85.1 ps setup at SS and +18.8 ps hold at FF; enables +130.3 and +79.2 ps | make path-classes, make sram-inputs, run 22 |
-| Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | sign-off goals |
-| Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | mont_mul unit bench |
-| Size | about 84,000 cells at d = 2, corrected from the first estimate of 50,000 (ceiling 100,000) | 73,101 synthesized, 84,216 placed | plan section 10, sign-off size, placement |
-| Outline | 4:1, frozen at RTL freeze, die at most 46,112 um2 | core 104.598 x 419.04 um (4.01:1), die 46,112 um2 | sign-off goals, flow/settings.tcl |
-| Pins | those of release 1.1 | abstract equal to views/bucket_engine_1.1.lef | sign-off rebuilt |
-| Utilization after routing | | 56.4% of the core | make measure |
-| SLVT share | <= 25% of cells | 7.2% | make measure |
-| Static IR drop, 3 mW a SRAM | <= 3% a rail; 0.90% given to the chip | 0.82% | sign-off ir, goals |
-| Power at SS on the workload | predicted 50.10 mW, goal 51.1 mW | 50.3 mW (SRAM clock pins 0.35 mW, 1.89 mW leakage) | sign-off power, goals, run 21 |
-| Mean clk arrival at SS | 250.9 ps of release 1.1, within 10 ps | 245.1 ps | sign-off clocks, goals |
-| SRAM clock gates | one per SRAM, driving its clock pin alone, enable and ce_in from one driver | 9 SRAMs behind 9 gates | make sram-gates |
-| Routing layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | sign-off routing |
-| Clock skew and insertion at SS | | 22.7 ps at port registers; registers and SRAMs 249 to 280 ps late | sign-off clocks, make clock-tree-report |
-| Hold buffers | | 1,288 (1,153 in release 1.2) | make hold-buffers, run 22 |
-| DRC, LVS | clean | 0 violations, 7 of 7 LVS items | sign-off drc, lvs |
-| Scan | full, eight chains | 12,760 scan flops in 8 chains; shift simulation passes | make scan-sim |
-| Records at infinity | taken and discarded, no count | the infinity run passes; six faults of the flag each fail it | sign-off bench, faults |
+| Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Source |
+|---|---|---|---|---|
+| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (1.2 GHz for the second grade), setup slack >= 0 | +33.7 ps | +21.2 ps | sign-off slack |
+| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | +5.8 ps | sign-off slack |
+| Ring clock, scan shift | 100 MHz | met | met | sign-off slack |
+| Port budgets, west / east / ring | 50% / 45% of the period, 4 ns | 500 / 450 ps, met | 417 / 375 ps, met by the timing; the sign-off cannot read the budgets (pending), make port-budgets holds them | sign-off sdc, make port-budgets |
+| Stall and digit broadcasts | no exception | none covers them; stall +248.5 ps setup, +95.6 ps hold; broadcasts +156.6 and +49.2 ps | stall +175.5 ps setup, +109.9 ps hold; broadcasts +73.3 and +60.1 ps | make path-classes, runs 26 and 29 |
+| Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | 208 (41,685 cycles) | sign-off goals |
+| Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | the same RTL | mont_mul unit bench |
+| Size | about 84,000 cells at d = 2 (ceiling 100,000) | 71,339 synthesized, 82,176 placed | 74,947 synthesized, 86,542 placed | sign-off size, run 26 |
+| Outline | 4:1, frozen at RTL freeze, die at most 46,112 um2 | core 104.598 x 419.04 um, die 46,112 um2 | the same | sign-off goals |
+| Pins | those of release 1.1 | abstract equal to views/bucket_engine_1.1.lef | the same | sign-off rebuilt |
+| Utilization after routing | | 56.3% of the core | 57.0% of the core | sign-off placement |
+| SLVT share | <= 25% of cells | 3.6% | 11.5% | make measure |
+| Static IR drop, SRAMs at 3 mW (3.6 mW at 1.2 GHz) | <= 3% a rail; 0.90% and 0.75% given to the chip | 0.69% | 0.78%, over its goal of 0.75% (pending) | sign-off ir, goals |
+| Power at SS on the workload | predicted 50.43 and 61.06 mW; goals 51.1 and 62.3 mW | 49.49 mW (leakage 1.60 mW) | 61.07 mW (leakage 2.13 mW) | sign-off power, goals |
+| Mean clk arrival at SS | 250.9 ps of release 1.1, within 10 ps | 254.9 ps | 257.6 ps | sign-off clocks, goals |
+| SRAM clock gates | one per SRAM, driving its clock pin alone | 9 SRAMs behind 9 gates | 9 behind 9 | make sram-gates |
+| Routing layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | the same | sign-off routing |
+| Clock skew at port registers, SS | | 6.6 ps | 15.9 ps | sign-off clocks |
+| Hold buffers | | 1,887 | 1,428 | make hold-buffers, runs 26 and 29 |
+| DRC, LVS | clean | 0 violations, 7 of 7 LVS items | 0 violations, 7 of 7 LVS items | sign-off drc, lvs |
+| Scan | full, eight chains | 12,838 scan flops in 8 chains; shift simulation passes | the same chains by count; passes | make scan-sim |
+| Function at the grade's clock | the locked testbench passes | 12 of 12 runs, netlists too | 10 of 12; limits and infinity fail their own sweep summary at 12:1 (pending), and pass with the sweep scaled | sign-off bench, make test-race-1200 |
 
 ## Releases
 
-Release 1.3 is commit 6ec3bda. It gates each SRAM's clock with its own
-enable, and its layout, views and scan chains are new. Its figures come from
-the whole sign-off run of run 23, which ended in SIGNOFF PASS (30 checks,
-rebuilt, goals and nine faults included); the layout inputs have not changed
-since. In a fresh clone of commit 6ec3bda with an empty build folder, every
-stage was rebuilt with the same netlists and DEF, `make signoff` passed
-(SIGNOFF PASS with 31 checks, the record check included, and the own
-checks), `signoff run signoff/bucket_engine.toml --release` passed, and CI
-passed in 9 min 30 s (run 24). Later commits change only records and
-documents.
+Release 1.4 is commit 03cc151. It adds the 1.2 GHz grade beside the 1.0
+GHz grade, from one RTL whose timing fixes change no cycle at a unit's
+ports, and both layouts, views and scan chains are new. The 1.0 GHz grade
+is signed off (SIGNOFF PASS, 30 checks, run 27). In a fresh clone with an
+empty build folder its every stage rebuilt to the same netlist and DEF,
+`make signoff GRADES=1000` passed with the own checks, and
+`signoff run signoff/bucket_engine.toml --release` ran as run 30 records.
+The 1.2 GHz grade is released as not signed off: its whole sign-off (run
+29) passed every timing, electrical, layout, power and fault check, and
+leaves open the items listed under Status, so its release bars cannot
+pass. Later commits change only records and documents.
 
+Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
 and implemented again from synthesis (runs 18 to 20). Release 1.1 is commit
 61ba4dd, the infinity flag as a functional ECO on the routed database of
@@ -73,59 +77,89 @@ commit f43ad1c (runs 13 and 14). Each is rebuilt and signed off from its own
 commit, in a fresh clone beside the locked limits with an empty build
 folder:
 
+    git checkout 6ec3bda && make signoff   # release 1.3
     git checkout 3ab6484 && make signoff   # release 1.2
     git checkout 61ba4dd && make signoff   # releases 1.0 and 1.1, both levels
     git checkout f43ad1c && make signoff   # release 1.0
 
-Release 1.2's checkout no longer builds releases 1.0 and 1.1: the patches,
-the ECO's configuration and script and their make targets left the tree,
-and their run records stay in runs/. The top-level testbench of release 1.3
-is that of release 1.2, unchanged.
+The checkouts of releases 1.3 and before know one grade only, and the locked
+limits that they compare include a file of the 1.2 GHz grade that they do
+not use. The top-level testbench of release 1.4 is that of release 1.3,
+locked.
 
 ## Status
 
 RTL freeze is declared at commit d26d3bb, with the outline of its first full
 synthesis at 52% starting utilization (core 104.598 x 419.04 um) frozen in
-flow/settings.tcl and held by the locked limits as a goal. Release 1.3 keeps
-that outline, the floorplan, the grid and the pins of release 1.0. Its RTL
-adds a clock gate to each SRAM wrapper, and its clock tree script puts each
-gate where the SRAM's clock buffer stood (run 22).
+flow/settings.tcl and held by the locked limits as a goal. Both grades of
+release 1.4 keep that outline, the floorplan, the grid and the pins of
+release 1.0. `make signoff` builds and judges both grades, one after the
+other; GRADE=1200 selects the 1.2 GHz grade in every other target.
 
 Closed:
 
-- RTL, reference model, unit benches (now with the SRAM clock gate bench),
-  the twelve-run top-level testbench with its bank read check, and the
-  reset testbench (runs 06 and 07), which pass in both simulators; coverage
-  99.75% of lines and 99.62% of branches; mutants 27 of 30 and 18 of 20
-  caught, drawn again on the 1.3 RTL.
+- RTL, reference model, unit benches (four new in release 1.4: the window
+  searches, the point port, the bucket port and the inverter decision
+  copies), the locked twelve-run top-level testbench with its bank read
+  check, and the reset testbench, which pass in both simulators; coverage
+  99.76% of lines and 99.25% of branches; mutants 27 of 30 and 18 of 20
+  caught, drawn again on the 1.4 RTL, with the survivors of release 1.3.
 - The Murphi models of the protocol (make model) and the tests of their
   counterexamples.
-- Release 1.3: the slack at every SRAM input of release 1.2 read before the
-  change (run 21), the enable shares and the predicted power, the layout
-  rebuilt from synthesis with the SRAM gates in place of the SRAM clock
-  buffers (run 22), and its whole sign-off (SIGNOFF PASS, run 23) with the
-  goals on drop, power (51.1 mW) and clock arrival, the rebuilt abstract,
-  the six faults of the infinity flag and three faults of the SRAM gates.
-- The structural check of the SRAM gates on the placed layout in CI and on
-  the final layout in make signoff, with its two failing cases.
-- The hand-off views of release 1.3 (make handoff) with their Liberty, LEF,
-  netlist and SDC checks (make handoff-check), and the integration notes
-  with the power per copy, the SRAMs in shift and capture, and the new chain
-  table.
-- Releases 1.0, 1.1 and 1.2, signed off and released at their commits.
+- The 1.2 GHz grade measured first (run 25): the 1.3 layout at 833 ps missed
+  by up to 141 ps in nine classes, the unchanged RTL built at 833 ps met
+  them with 15.9% SLVT. The window compare, the SRAM write selects, the
+  point and bucket inputs and the inverter decision were then fixed in the
+  RTL, with no exception and no change of cycle behaviour at a unit's
+  ports, and the broadcasts and quotient copies left to the repairs (plan
+  section 16.2).
+- Both grades laid out from synthesis in the frozen outline, and a second
+  build of each for the run-to-run noise (runs 26 and 29). The 1.2 GHz
+  grade builds its clock tree without copies of clock gates, which had
+  copied the root buffer and put its mean clk arrival 5 ps over the band
+  (run 28).
+- The whole sign-off of the 1.0 GHz grade with the goals on drop, power
+  and clock arrival, the rebuilt abstract and 13 faults (SIGNOFF PASS, run
+  27), and its fresh-clone rebuild and release bars (run 30); the whole
+  sign-off of the 1.2 GHz grade with its own goals (runs 28 and 29).
+- The hand-off views of both grades (make handoff, GRADE=1200 make handoff)
+  with their own checks, the integration notes with each grade's power for
+  64 copies and the 1.2 GHz grade's budgets, arrival, drop share and chains.
+- Releases 1.0 to 1.3, signed off and released at their commits.
 
 Open:
 
+- The 1.2 GHz grade is not signed off. Its locked limits give the point and
+  bucket budgets both in ns and as shares of the period, which the sign-off
+  command refuses (input_pct "in place of input_ns"), so its sdc check
+  judges no port budget of the level. The four items are pending rows, and
+  make port-budgets stands in. The timing checks themselves pass with 417
+  and 375 ps in the SDC.
+- The locked runs limits and infinity fail at 0.833 ns on their own sweep
+  summary alone: the case sweep is set in clk cycles for a 10:1 clock ratio
+  and does not reach both sides of the LIMIT write at 12:1 (0 of 14 points
+  closed their batch), as with the release 1.3 RTL. They stay as pending
+  rows of the bench and of the netlist simulations. The same runs with the
+  sweep scaled to 12:1 (tests/race) pass as an extra bench and in make
+  test-race-1200. The coverage and mutant draws of the 1.2 GHz level stop
+  on the same runs and are pending rows too. The 1.0 GHz level draws both
+  on the same RTL and bench, and the six faults of the infinity flag fail
+  the scaled run at 1.2 GHz.
+- The 1.2 GHz grade misses its drop goal of 0.75% (the prediction with 2%)
+  with 0.78% on VDD, at a clock leaf buffer, since its tree without gate
+  copies draws more current at the root and leaves (run 29). It is a
+  pending row, and the integration notes give the chip 0.78%. Denser straps
+  over the middle channel were not tried.
+- The mean clk arrival of the 1.2 GHz grade (257.6 ps) lies 3.3 ps inside
+  its band, and a second build came out at 261.5 ps by the project's own
+  measure, so a rebuild can leave the band.
 - Five mutants survive the sign-off draw, as in every release. Each fails a
   check outside it: the ring unit bench, the bank read check of the
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
-  The draw takes no mutant in the infinity flag or the SRAM gates, which the
-  faults of the sign-off configuration cover.
 - The reset checks of the testbench expect each reset synchronizer to
   resolve in its first cycle. With +sync_seed the runs reset_compute,
   reset_ring, reset_both and infinity therefore fail in their reset
-  sections (for example "pt_ready still low four cycles after the compute
-  reset ended"), while the other eight runs pass.
+  sections, while the other eight runs pass.
 - A LIMIT write that lands before the first entry of a batch copied from
   deferred entries sets that batch's limit, which the interface
   specification allows, but the race model makes its copy at the batch's
@@ -134,20 +168,13 @@ Open:
   stitched netlist, because the one-step proof of a netlist with copies of
   clock gates did not end in an hour. The second step assumes that the
   copies of a gate power up alike.
-- Hold buffers rose from 1,153 to 1,288, 143 of them at SRAM inputs, where
-  the SRAM clock branch now meets the launch registers' branches higher up
-  the tree; why was not traced (run 22). The scan chains are stitched by
-  clock gate before the tree builder copies the gates, which keeps about
-  380 buffers on scan links.
-- Setup at SS fell from +42.3 to +32.2 ps, on a sequencer compare path that
-  synthesis mapped anew, and the quotient copies lost up to 71 ps (run 22).
-  Both are traced to synthesis and repair, not to the gates.
+- Hold buffers at the SRAM inputs rose to 1,038 in the 1.0 GHz grade (603
+  in release 1.3), since the bank write select now leaves registers and the
+  write data paths are shorter against the SRAM's 50 ps hold time (run 26).
 - The sign-off DRC of ASAP7 samples windows of the layout, and LVS traces
   metal to pins without extracting devices, as the command does for this
   kit. Paths through the SRAMs and the SRAM power rest on their typical-only
   view.
-- Hold at FF keeps 5.7 ps, less than before the hold repair was cut to a
-  5 ps margin (run 09).
 - No test patterns were generated, and fault coverage is not known.
 
 ## Building and testing
@@ -162,13 +189,19 @@ and faults, the flow through scan stitch with its closing checks, the early
 sign-off on the placed layout, the floorplan check with its failing case,
 the equivalence proof of the stitched netlist against the RTL, the scan
 shift and reset checks on the stitched netlist, and the SRAM gate check with
-its failing cases on the placed layout. Other targets:
+its failing cases on the placed layout, all for the 1.0 GHz grade. For the
+1.2 GHz grade it runs the sign-off checks lock, design and bench at 0.833
+ns, the race runs scaled to 12:1, the flow through scan stitch with the
+same closing checks, the early sign-off and the equivalence proof, and the
+scan shift and SRAM gate checks. Other targets, each for the grade that
+GRADE selects (1000 by default, or 1200):
 
 | Target | What it does |
 |---|---|
 | `make place`, `make final gds` | synthesis to detailed placement; clock tree, routing, ECO stage, filler and GDS |
-| `make signoff` | rebuilds every stage to GDS, runs the sign-off command and the own checks with their failing cases |
-| `make handoff` | GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC in build/handoff |
+| `make signoff` | for both grades in turn, rebuilds every stage to GDS, runs the sign-off command and the own checks with their failing cases |
+| `make signoff-level` | the same for the grade that GRADE selects |
+| `make handoff` | GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC in build/handoff (build/handoff_1200) |
 | `make handoff-check`, `make handoff-check-bad` | own checks of the hand-off views: Liberty against flat timing, LEF against the final DEF, netlist proof in two steps and scan shift, SDC on the hand-off netlist; and their bad cases |
 | `make measure`, `make scan-sim`, `make xcheck` | clock skew and insertion, utilization and SLVT share; scan shift through all chains; no unknown control output after reset |
 | `make path-classes`, `make hold-buffers`, `make clock-tree-report` | worst path of each timing class at SS and FF in both modes; hold buffers by endpoint class; the clock tree as built |
@@ -177,7 +210,10 @@ its failing cases on the placed layout. Other targets:
 | `make test-resets`, `make test-resets-bad` | reset testbench: each reset at its minimum, first accesses, crossings, late synchronizer resolution, random start; its failing cases |
 | `make eco`, `make congestion-picture` | the post-route ECO stage; the nets through the global-route edges over capacity |
 | `make test-bench`, `make test-bench-verilator` | the twelve runs of the top-level testbench, with the bank read check in the simulator runs |
-| `make bench-cases` | the cases of tests/cases from the generator |
+| `make bench-cases` | the cases of tests/cases from the generators, those of the 12:1 race runs included |
+| `make test-race-1200` | the runs limits and infinity with the LIMIT race swept at a 12:1 clock ratio |
+| `make port-budgets`, `make port-budgets-bad` | every pt_* and bk_* delay of the written functional SDC against the limits; and a cut budget that must fail |
+| `make power-groups` | workload power by group from a sign-off power report |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 
 Required tools: the machine's `signoff` command, which is the project's
@@ -195,13 +231,14 @@ files.
 | tb/ | top-level testbench, unit benches, scan and reset checks, cell models for simulation |
 | model/ | field and engine reference models, case generators, Murphi models |
 | tests/cases/ | generated test inputs, each with its generator named |
-| tests/faults/ | faults of the infinity flag and of the SRAM clock gates for the sign-off's faults check |
+| tests/race/ | generator of the race cases at the 1.2 GHz grade's clock ratio |
+| tests/faults/ | faults of the infinity flag, the SRAM clock gates and the release 1.4 logic for the sign-off's faults check |
 | tests/power/ | the SRAM enable counter bound into the workload run |
-| constraints/ | SDC by mode (func, shift) |
+| constraints/ | SDC by mode (func, shift) and grade (func.sdc, func_1200.sdc) |
 | flow/ | layout stages in OpenROAD commands, settings by stage |
-| views/ | the abstract of release 1.1, whose pins releases 1.2 and 1.3 keep |
+| views/ | the abstract of release 1.1, whose pins releases 1.2 to 1.4 keep |
 | scripts/ | own checks of the layout and the integration tables |
-| signoff/ | sign-off configuration and the locked limits |
+| signoff/ | sign-off configurations of both levels, the locked limits and the pending rows |
 | runs/ | table of runs and a record of each run that decided something |
 | doc/ | specification, interface, integration notes, design review |
 | tools/ | everything that names a tool of the flow |
