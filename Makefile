@@ -22,9 +22,9 @@ endif
 export GRADE
 
 FUNC_SDC     = constraints/func$(GRADE_SUFFIX).sdc
-FLOW_DIR    ?= $(BUILD)/flow$(GRADE_SUFFIX)
-CHECKS_DIR  ?= $(BUILD)/checks$(GRADE_SUFFIX)
-HANDOFF_DIR ?= $(BUILD)/handoff$(GRADE_SUFFIX)
+FLOW_DIR     = $(BUILD)/flow$(GRADE_SUFFIX)
+CHECKS_DIR   = $(BUILD)/checks$(GRADE_SUFFIX)
+HANDOFF_DIR  = $(BUILD)/handoff$(GRADE_SUFFIX)
 
 UNIT_BENCHES := $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*.f))
 

@@ -38,7 +38,7 @@ level has open items, each a pending row (see Status).
 | Stall and digit broadcasts | no exception | none covers them; stall +248.5 ps setup, +95.6 ps hold; broadcasts +156.6 and +49.2 ps | stall +175.5 ps setup, +109.9 ps hold; broadcasts +73.3 and +60.1 ps | make path-classes, runs 26 and 29 |
 | Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | 208 (41,685 cycles) | sign-off goals |
 | Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | the same RTL | mont_mul unit bench |
-| Size | about 84,000 cells at d = 2 (ceiling 100,000) | 71,339 synthesized, 82,176 placed | 74,947 synthesized, 86,542 placed | sign-off size, run 26 |
+| Size | about 84,000 cells at d = 2 (ceiling 100,000) | 71,339 synthesized, 82,176 placed | 74,947 synthesized, 86,542 placed | sign-off size, runs 26 and 29 |
 | Outline | 4:1, frozen at RTL freeze, die at most 46,112 um2 | core 104.598 x 419.04 um, die 46,112 um2 | the same | sign-off goals |
 | Pins | those of release 1.1 | abstract equal to views/bucket_engine_1.1.lef | the same | sign-off rebuilt |
 | Utilization after routing | | 56.3% of the core | 57.0% of the core | sign-off placement |
@@ -51,7 +51,7 @@ level has open items, each a pending row (see Status).
 | Clock skew at port registers, SS | | 6.6 ps | 15.9 ps | sign-off clocks |
 | Hold buffers | | 1,887 | 1,428 | make hold-buffers, runs 26 and 29 |
 | DRC, LVS | clean | 0 violations, 7 of 7 LVS items | 0 violations, 7 of 7 LVS items | sign-off drc, lvs |
-| Scan | full, eight chains | 12,838 scan flops in 8 chains; shift simulation passes | the same chains by count; passes | make scan-sim |
+| Scan | full, eight chains | 12,822 scan flops in 8 chains; shift simulation passes | the same chains by count; passes | make scan-sim |
 | Function at the grade's clock | the locked testbench passes | 12 of 12 runs, netlists too | 10 of 12; limits and infinity fail their own sweep summary at 12:1 (pending), and pass with the sweep scaled | sign-off bench, make test-race-1200 |
 
 ## Releases
@@ -82,9 +82,10 @@ folder:
     git checkout 61ba4dd && make signoff   # releases 1.0 and 1.1, both levels
     git checkout f43ad1c && make signoff   # release 1.0
 
-The checkouts of releases 1.3 and before know one grade only, and the locked
-limits that they compare include a file of the 1.2 GHz grade that they do
-not use. The top-level testbench of release 1.4 is that of release 1.3,
+The checkouts of releases 1.3 and before know one grade only. The lock
+now holds the limits of the 1.2 GHz grade as well, which those checkouts
+predate, so their lock check fails until that file is copied in beside
+them. The top-level testbench of release 1.4 is that of release 1.3,
 locked.
 
 ## Status
