@@ -609,9 +609,10 @@ The repair margins and the threshold-voltage mix of the flow are the same
 for both grades, since the 1.2 GHz grade closed with them at 11.5% SLVT
 (run 29). The clock tree differs: the 1.2 GHz grade is built without
 copies of clock gates, with which the tree builder also copied the root
-buffer and put the mean clk arrival 5 ps over its band (run 28). The 1.2 GHz level's design file differs from design.json only in
-the clk period, so that its bench, netlist simulations, coverage and mutants
-run at the grade's clock ratio.
+buffer and put the mean clk arrival 5 ps over its band (run 28). The 1.2
+GHz level's design file differs from design.json only in the clk period, so
+that its bench, netlist simulations, coverage and mutants run at the
+grade's clock ratio.
 
 16.2 Logic
 ----------
