@@ -767,9 +767,9 @@ Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 
 GRADE=1200 make handoff writes the views of section 7 for the 1.2 GHz grade
 into build/handoff_1200, and make handoff-check passed on them. The 1.2 GHz
-grade is not signed off. Its level has open the port budget items of the
-constraints check, the two locked bench runs whose LIMIT race sweep is set
-for a 10:1 clock ratio, the netlist simulations, coverage and mutant draws
-that those runs stop, and the drop goal of section 13.3 (run 29). Every
-timing, electrical, layout and power check of the level passes, and so do
-the thirteen faults.
+grade is not signed off. Its level ends SIGNOFF OPEN (run 29). The open
+items are the port budget items of the constraints check, the two locked
+bench runs whose LIMIT race sweep is set for a 10:1 clock ratio, the
+netlist simulations, coverage and mutant draws that those runs stop, and
+the drop goal of section 13.3. Every timing, electrical, layout and power
+check of the level passes, and so do the thirteen faults.

@@ -3,9 +3,9 @@
    28_release_1_4_signoff_1200.rst : first whole sign-off of the 1.2 GHz grade
    =============================================================================
 
-=====================================================
+======================================================
 Run 28: first whole sign-off of the 1.2 GHz grade, 1.4
-=====================================================
+======================================================
 
 The 1.2 GHz layout of run 26 was signed off against
 signoff/bucket_engine_1200.toml, which includes the grade's locked limits

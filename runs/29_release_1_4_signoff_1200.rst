@@ -137,7 +137,7 @@ pending row with its figure; the chip is told to count on 0.78% for the
 
 The pending rows of the locked runs, the port limits, coverage and mutants
 were read by this run, which shows them as open. With the drop row added,
-the checks power, ir and goals were run again on the same layout:
+the checks power, ir and goals were first run again on the same layout:
 
 ::
 
@@ -156,7 +156,21 @@ whole run above passed all three. No whole run of this layout was made
 with every row in place, so its verdict with them is inferred from the two
 runs, not seen.
 
-Not run on this layout: a second whole sign-off from a fresh clone. The
+With every row in place, the whole sign-off ran once more on the same
+layout at commit 2c35ef2, without --record, and ended open, with the
+figures of the recorded run repeated within 2%:
+
+::
+
+   signoff run signoff/bucket_engine_1200.toml -j 8 --out build/signoff/bucket_engine_1200
+
+   OPEN  gatesim      20 of 24 items passed, 2559 s
+   OPEN  goals        5 of 6 items passed, 0 s
+   PASS  faults       13 of 13 items passed, 20 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN bucket_engine_1200 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, sdc, goals
+
+Not run on this layout: a whole sign-off from a fresh clone. The
 second build's mean clk arrival of 261.5 ps, by the procedure that read
 253.8 ps on the first build where the sign-off read 257.6 ps, lies at the
 band's edge, so the arrival of this grade is not robust against a rebuild.

@@ -56,17 +56,17 @@ level has open items, each a pending row (see Status).
 
 ## Releases
 
-Release 1.4 is commit 03cc151. It adds the 1.2 GHz grade beside the 1.0
+Release 1.4 is commit 2c35ef2. It adds the 1.2 GHz grade beside the 1.0
 GHz grade, from one RTL whose timing fixes change no cycle at a unit's
 ports, and both layouts, views and scan chains are new. The 1.0 GHz grade
 is signed off (SIGNOFF PASS, 30 checks, run 27). In a fresh clone with an
 empty build folder its every stage rebuilt to the same netlist and DEF,
 `make signoff GRADES=1000` passed with the own checks, and
 `signoff run signoff/bucket_engine.toml --release` ran as run 30 records.
-The 1.2 GHz grade is released as not signed off: its whole sign-off (run
-29) passed every timing, electrical, layout, power and fault check, and
-leaves open the items listed under Status, so its release bars cannot
-pass. Later commits change only records and documents.
+The 1.2 GHz grade is released as not signed off: its whole sign-off ends
+SIGNOFF OPEN (run 29, 25 checks passed), with every timing, electrical,
+layout, power and fault check passing and the items listed under Status
+open, so its release bars cannot pass. Later commits change only records and documents.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
