@@ -62,7 +62,8 @@ ports, and both layouts, views and scan chains are new. The 1.0 GHz grade
 is signed off (SIGNOFF PASS, 30 checks, run 27). In a fresh clone with an
 empty build folder its every stage rebuilt to the same netlist and DEF,
 `make signoff GRADES=1000` passed with the own checks, and
-`signoff run signoff/bucket_engine.toml --release` ran as run 30 records.
+`signoff run signoff/bucket_engine.toml --release` passed (SIGNOFF PASS, 31
+checks, run 30). CI passed at commit 2c35ef2 in about 12 minutes.
 The 1.2 GHz grade is released as not signed off: its whole sign-off ends
 SIGNOFF OPEN (run 29, 25 checks passed), with every timing, electrical,
 layout, power and fault check passing and the items listed under Status
