@@ -230,6 +230,36 @@ power-groups:
 	$(PYTHON) scripts/power_groups.py $(POWER_REPORT)/power/instances.tsv signoff/$(LEVEL).limits.toml \
 		$(foreach pattern,$(POWER_PATTERNS),--pattern '$(pattern)')
 
+# Static drop of the final layout, with the power of its sign-off run and the
+# layer resistances scaled, as a
+# guide to which straps to make denser (flow/settings.tcl). A diagnostic: it
+# judges nothing. Each variant is name:LAYER,FACTOR,...
+DROP_REPORT   ?= $(BUILD)/signoff/$(LEVEL)
+DROP_LAYOUT   ?= $(FLOW_DIR)/final/bucket_engine.odb
+DROP_DIR       = $(CHECKS_DIR)/drop_sensitivity
+DROP_MACRO_W   = $(shell $(PYTHON) -c 'import tomllib; d = tomllib.load(open("signoff/$(LEVEL).limits.toml", "rb")); \
+                   print(" ".join(f"{k} {v / 1000}" for k, v in d["power"]["macro_mw"].items()))')
+DROP_VARIANTS ?= as_built: \
+                 denser_m5:M1,0.5,M2,0.5,V1,0.5,V2,0.5,V3,0.5,V4,0.5 \
+                 denser_m6:M5,0.5,V5,0.5,M6,0.5 \
+                 both:M1,0.5,M2,0.5,V1,0.5,V2,0.5,V3,0.5,V4,0.5,M5,0.5,V5,0.5,M6,0.5
+
+.PHONY: drop-sensitivity
+
+drop-sensitivity:
+	@mkdir -p $(DROP_DIR)
+	@failed=""; \
+	for net in VDD VSS; do \
+		for variant in $(DROP_VARIANTS); do \
+			name=$${variant%%:*}; log=$(DROP_DIR)/$${name}_$$net.log; \
+			THREADS=$(CHECK_THREADS) DROP_DB=$(DROP_LAYOUT) DROP_POWER=$(DROP_REPORT)/power/instances.tsv \
+				DROP_MACRO_W='$(DROP_MACRO_W)' DROP_NET=$$net DROP_VARIANT=$$variant DROP_OUT=$(DROP_DIR)/$${name}_$$net.csv \
+				$(PNR_RUN) tools/drop_sensitivity.tcl > $$log 2>&1 \
+				&& tail -n 1 $$log | grep "^drop " || { tail -n 3 $$log; failed="$$failed $$name-$$net"; }; \
+		done; \
+	done; \
+	if [ -n "$$failed" ]; then echo "drop-sensitivity: failed:$$failed"; exit 1; fi
+
 # Port budgets of the written functional SDC against the limits. The
 # sign-off's sdc check cannot read the budgets of the 1.2 GHz limits, which
 # give each bound both in ns and as a share (signoff/pending), so this stands

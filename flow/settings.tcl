@@ -117,7 +117,15 @@ set m5_pitch           5.4
 set m5_offset          0.30
 set m6_width           0.288
 set m6_spacing         0.096
-set m6_pitch           5.4
+# The 1.2 GHz grade has its M6 straps twice as dense. Its static drop of
+# 0.776% on VDD and 0.759% on VSS (run 29) was over its goal of 0.75%, at a
+# clock leaf buffer and at the clock root in the middle channel. make
+# drop-sensitivity on that layout put denser M6 at 0.645% and 0.752% against
+# 0.771% and 0.844% as built (its own scale, which reads VSS higher than the
+# sign-off), and denser M5 at 0.614% and 0.660%. M6 was chosen: the middle
+# channel is short of vertical tracks (M3 and M5 were the tightest edges of
+# the global route) and has horizontal ones to spare (M6 at 22%).
+set m6_pitch           [dict get {1000 5.4 1200 2.7} $grade]
 set m6_offset          0.513
 set m7_width           0.544
 set m7_spacing         0.544
