@@ -25,6 +25,7 @@ FUNC_SDC     = constraints/func$(GRADE_SUFFIX).sdc
 FLOW_DIR     = $(BUILD)/flow$(GRADE_SUFFIX)
 CHECKS_DIR   = $(BUILD)/checks$(GRADE_SUFFIX)
 HANDOFF_DIR  = $(BUILD)/handoff$(GRADE_SUFFIX)
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_checks$(GRADE_SUFFIX)
 
 UNIT_BENCHES := $(patsubst tb/unit/%.f,%,$(wildcard tb/unit/*.f))
 
