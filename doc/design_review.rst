@@ -297,12 +297,17 @@ repository at release 1.3.
      - high
      - The drop is predicted with the power from a routed trial at 833 ps
        (0.736%), and the 1.2 GHz grade's goal of 0.75% is the share given
-       to the chip for that variant. Denser straps were not tried.
+       to the chip for that variant. When the layout without gate copies
+       missed it, the 1.2 GHz grade's M6 straps were made twice as dense
+       over the whole core, chosen over denser M5 by make drop-sensitivity
+       and the vertical tracks of the middle channel; the abstract and the
+       M9 pins are unchanged.
      - Power and IR checks on the trial of the unchanged RTL at 833 ps
        (0.734%, run 25) and on the first 1.4 layout (0.735%, run 28). The
-       layout built without gate copies (run 29) drops 0.776%, over the
-       goal, at a clock leaf buffer; the miss is a pending row and the chip
-       is given 0.78%.
+       layout built without gate copies (run 29) dropped 0.776%, over the
+       goal, at a clock leaf buffer. With the denser M6 straps the whole
+       sign-off reads 0.672% on VSS and 0.624% on VDD and passes the goal
+       (run 31), and the chip is given 0.75%.
    * - REL14-3
      - A prediction from the 1.3 groups scaled by the clock, with 2%,
        leaves about 1.2 mW for the sizing, SLVT, tree, hold buffers and the

@@ -14,8 +14,8 @@ fakeram_256x128 SRAMs, closed at SS (0.63 V, 100 C, 5% OCV) in two speed
 grades of one RTL, pins and outline: 1.0 GHz and 1.2 GHz. These notes
 describe release 1.4. Sections 1 to 9 give the 1.0 GHz grade, whose layout
 was built at commit 3322a74 (run 26) and signed off by run 27, and section
-13 gives what differs in the 1.2 GHz grade (layout of commit aaa0caa, run
-29). Sections 10 to 12 list
+13 gives what differs in the 1.2 GHz grade (layout of commit 8257dc4, run
+31). Sections 10 to 12 list
 what changed for integration in the releases before. The tables printed by the
 generator described under Generated tables carry a comment saying so in the
 source of this document.
@@ -418,9 +418,9 @@ The following limits apply to the figures and views above.
   budget, because the grade's locked limits give each point and bucket
   budget both in ns and as a share of the period, which the check refuses.
   make port-budgets stands in (section 13.2).
-* The 1.2 GHz grade misses its drop goal of 0.75% with 0.78% (section
-  13.3), and its whole sign-off is open on the items of section 13.5.
-* The block has 82,176 placed cells in the 1.0 GHz grade and 86,805 in the
+* The 1.2 GHz grade's whole sign-off is open on the items of section 13.5,
+  and its Liberty view at FF gives pt_ready's late rise 4.4 ps late.
+* The block has 82,176 placed cells in the 1.0 GHz grade and 86,264 in the
   1.2 GHz grade of release 1.4, at the smallest allowed digit width. The first estimate of 50,000 cells was below every unit's
   synthesized size, and the plan now gives about 84,000.
 * Five mutants survive the sign-off draw of mutants, each for a written reason,
@@ -634,8 +634,9 @@ arrival range. The timing views carry no new pins or arcs.
 
 Release 1.4 adds a 1.2 GHz grade of the engine for the chip variant that
 pairs with 9.6 Gb/s HBM3E, beside the 1.0 GHz grade. Both grades have the
-function, ports, pins, outline, power grid and SRAMs of release 1.3, and the
-abstract of each equals that of release 1.1 byte for byte (runs 27 and 29),
+function, ports, pins, outline, M9 power pins and SRAMs of release 1.3, and
+the abstract of each equals that of release 1.1 byte for byte (runs 27 and
+31),
 so one column slot serves both variants. The GDS, the netlist, the SPEF,
 the Liberty views and the scan chains of both grades are new and must
 replace those of release 1.3. Test patterns of release 1.3 do not apply.
@@ -651,7 +652,7 @@ activity of the workload run at the grade's clock.
 Grade    Power, 1 copy  Power, 64 copies  Leakage, 1   Leakage, 64 copies
 ======== ============== ================= ============ ===================
 1.0 GHz  49.5 mW        3.17 W            1.60 mW      102 mW
-1.2 GHz  61.1 mW        3.91 W            2.13 mW      136 mW
+1.2 GHz  61.2 mW        3.92 W            2.11 mW      135 mW
 ======== ============== ================= ============ ===================
 
 Each figure holds the SRAM planning figure, 3 mW a SRAM at 1.0 GHz and 3.6
@@ -682,56 +683,59 @@ Scan, ring       ring_clk     417 ps    4 ns
 The sign-off's check of the constraints cannot read the point and bucket
 budgets from the 1.2 GHz grade's limits (section 8), so make port-budgets
 holds every pt_* and bk_* delay of the written constraints of that grade to
-417 ps and 375 ps. The mean arrival of clk at SS is 254.9 ps in the 1.0 GHz grade and 257.6 ps
-in the 1.2 GHz grade, both within 10 ps of release 1.1's 250.9 ps, so the
-chip's tree serves both. A second build of the 1.2 GHz grade came out at
-261.5 ps by the same measure (run 29), so that grade's margin to the band
-is small.
+417 ps and 375 ps. The mean arrival of clk at SS is 254.9 ps in the 1.0
+GHz grade and 253.6 ps in the 1.2 GHz grade, both within 10 ps of release
+1.1's 250.9 ps, so the chip's tree serves both. A second build of the 1.2
+GHz grade came out at 260.7 ps in the sign-off's clocks check (run 31), so
+a rebuild of that grade can move its arrival by 7 ps, to the band's edge.
 
 .. Printed by scripts/integration_tables.py (clock arrival)
 
 The mean arrival of each clock at the registers, counted from its clock pin,
 is given in the following table from the whole sign-off run of the 1.2 GHz
-grade of release 1.4 (run 29).
+grade of release 1.4 (run 31).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      258 ps 161 ps
-ring_clk 110 ps 70 ps
+clk      254 ps 158 ps
+ring_clk 125 ps 80 ps
 ======== ====== ======
 
 13.3 Static drop
 ----------------
 
-The static drop of the 1.2 GHz grade is 0.78% on VDD and 0.76% on VSS at its
-workload power, at a clock leaf buffer and at the clock root. The grade was
-planned to hold 0.75% a rail, the drop predicted from its first trial with
-2%, and misses that goal by 0.03%, which stays open (section 8). The chip
-must therefore count on 0.78% a rail for the 1.2 GHz variant, which leaves
-it 2.22% of the 3%, against 2.10% under the 1.0 GHz variant (0.90% held).
-The strap pitch and pins are those of section 5, and the power figures of
-this grade's sign-off run are given in the following table.
+The static drop of the 1.2 GHz grade is 0.62% on VDD and 0.67% on VSS at
+its workload power, at a clock leaf buffer on VSS. The grade was planned
+to hold 0.75% a rail, the drop predicted from its first trial with 2%, and
+holds it with M6 straps twice as dense as the 1.0 GHz grade's (2.7 um in
+place of 5.4 um), inside the same abstract and with the same M9 pins and
+strap centres of section 5. The chip may count on 0.75% a rail for the 1.2
+GHz variant, which leaves it 2.25% of the 3%, against 2.10% under the 1.0
+GHz variant (0.90% held). A second build of the grade dropped 0.74% at a
+clock leaf buffer beside a clock gate (run 31), so the share has little
+margin for a rebuild. The power figures of this grade's sign-off run are
+given in the following table.
 
 .. Printed by scripts/integration_tables.py (power)
 
 The power figures of the whole sign-off run of the 1.2 GHz grade of release
-1.4 (run 29) are given in the following table, at SS in mode func with the
+1.4 (run 31) are given in the following table, at SS in mode func with the
 activity of the workload run of the testbench.
 
 ============================== =============== ==================================
 Figure                         Value           Note
 ============================== =============== ==================================
-Workload power, total          61.1 mW         3.91 W for 64 copies
-Workload power, standard cells 27.1 mW
+Workload power, total          61.2 mW         3.92 W for 64 copies
+Workload power, standard cells 27.2 mW
 Workload power, SRAMs          34.0 mW         9 SRAMs, the four rows below
 SRAMs, planning figure         32.4 mW         3.6 mW each
 SRAMs, clock pins              0.42 mW         typical view, internal power
 SRAMs, output nets             0.01 mW         switching power of the read data
 SRAMs, leakage                 1.16 mW         typical view
-Leakage, total                 2.13 mW         included in the workload power
-Static IR drop, VDD            0.78% (4.89 mV) 26% of 3%, leaving 2.22% (14.0 mV)
-Static IR drop, VSS            0.76% (4.78 mV) 25% of 3%, leaving 2.24% (14.1 mV)
+Leakage, total                 2.11 mW         included in the workload power
+Static IR drop, VDD            0.62% (3.93 mV) 21% of 3%, leaving 2.38% (15.0 mV)
+Static IR drop, VSS            0.67% (4.24 mV) 22% of 3%, leaving 2.33% (14.7 mV)
 ============================== =============== ==================================
 
 13.4 Scan chains
@@ -746,7 +750,7 @@ generated for each grade's netlist.
 .. Printed by scripts/integration_tables.py (scan chains)
 
 The scan chains of the layout of the 1.2 GHz grade of release 1.4 (commit
-aaa0caa, run 29) are given in the following table, traced from scan_in to
+8257dc4, run 31) are given in the following table, traced from scan_in to
 scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
@@ -766,10 +770,17 @@ Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 ---------------------
 
 GRADE=1200 make handoff writes the views of section 7 for the 1.2 GHz grade
-into build/handoff_1200, and make handoff-check passed on them. The 1.2 GHz
-grade is not signed off. Its level ends SIGNOFF OPEN (run 29). The open
-items are the port budget items of the constraints check, the two locked
-bench runs whose LIMIT race sweep is set for a 10:1 clock ratio, the
-netlist simulations, coverage and mutant draws that those runs stop, and
-the drop goal of section 13.3. Every timing, electrical, layout and power
-check of the level passes, and so do the thirteen faults.
+into build/handoff_1200. make handoff-check passed on the LEF, the netlist
+and the SDC, and on the Liberty view at SS, but not at FF: the timing model
+that the layout tool writes keeps the load points 1.92, 5.76, 46.08 and
+92.16 fF for the late arcs of pt_ready, whose rise delay is not linear
+between the middle two, so at the 5 fF port load the model gives its late
+clock-to-output rise 4.4 ps later than flat timing (285.5 against 281.1 ps
+with the derate), over the check's 3 ps (run 31). The model is pessimistic
+there, and its early arcs, which set hold at the chip, agree within 0.1 ps.
+The 1.2 GHz grade is not signed off. Its level ends SIGNOFF OPEN (run 31).
+The open items are the port budget items of the constraints check, the two
+locked bench runs whose LIMIT race sweep is set for a 10:1 clock ratio, and
+the netlist simulations, coverage and mutant draws that those runs stop.
+Every timing, electrical, layout, power and goal check of the level passes,
+and so do the thirteen faults.

@@ -290,7 +290,8 @@ M9, with supply pins on M9 straps that run the full height. M7 carries
 straps of 0.544 um at the mesh pitch of 21.6 um as well, because M6 and M8
 run in the same direction and the mesh could not otherwise reach the lower
 straps. Every SRAM's M4 supply pins are crossed by M5 straps. Signals route
-on M1 to M7.
+on M1 to M7. The 1.2 GHz grade of release 1.4 has its M6 straps at half the
+pitch, 2.7 um (section 16.3); the abstract and the M9 pins are the same.
 
 9 Timing budgets
 ================
@@ -579,7 +580,9 @@ Release 1.4 adds a 1.2 GHz grade of the engine for the chip variant that
 pairs with 9.6 Gb/s HBM3E, whose one-eighth rate is 1.2 GHz. Both grades are
 built from one RTL and one set of scripts and drop into the same column
 slot: function, memories, pins, outline, floorplan and grid are those of
-release 1.3, and the ring and scan clocks stay at 100 MHz.
+release 1.3, and the ring and scan clocks stay at 100 MHz. Only inside the
+grid does the 1.2 GHz grade differ, with M6 straps twice as dense (section
+16.3).
 
 16.1 Grades
 -----------
@@ -601,6 +604,7 @@ Other clk ports     500 ps                      417 ps
 Functional SDC      constraints/func.sdc        constraints/func_1200.sdc
 Build folders       build/flow, checks, handoff build/flow_1200, checks_1200,
                                                 handoff_1200
+M6 strap pitch      5.4 um                      2.7 um
 =================== =========================== ===============================
 
 Both functional files set these figures and read the shared port
@@ -675,8 +679,23 @@ Scaled with the predicted power it is 0.736%, so the 1.2 GHz grade holds
 with the total power, which the trial did not bear out. The layout built
 without gate copies dropped 0.776% (run 29), over that goal, since its tree
 draws more current at the root and leaf buffers; the chip is given 0.78%
-for the 1.2 GHz variant and the miss stays open. Denser straps over the
-middle channel were not tried.
+for the 1.2 GHz variant and the miss stayed open.
+
+The cause was read from that layout with make drop-sensitivity, which
+solves the grid again with the sign-off's workload power and the resistance
+of some layers halved: the rails and their via stacks for M5 straps twice
+as dense, and M5, its cuts to M6 and M6 for M6 straps twice as dense. On
+its own scale the layout dropped 0.771% on VDD and 0.844% on VSS as built,
+0.614% and 0.660% with denser M5, and 0.645% and 0.752% with denser M6.
+Denser M5 would take vertical tracks from the middle channel, whose
+tightest global-route edges were on M3 and M5, while M6 was used to 22%.
+The 1.2 GHz grade therefore has its M6 straps at 2.7 um in place of 5.4 um
+(flow/settings.tcl), over the whole core, which keeps the abstract and the
+M9 pins. Built so (run 31), it routed with no overflow, M6 at 21.8% of its
+fewer tracks, and the sign-off read a drop of 0.624% on VDD and 0.672% on
+VSS, under the goal of 0.75%, with the power at 61.23 mW and the mean clk
+arrival at 253.6 ps. The chip is given 0.75% for the 1.2 GHz variant, as
+planned. The 1.0 GHz grade keeps its grid and was rebuilt to the same DEF.
 
 The two goals of each grade are given in the following table.
 
