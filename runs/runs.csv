@@ -32,3 +32,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 28_release_1_4_signoff_1200,2750596,2,signoff,86805,12360.4,57.4,27.5,0,5.7,0,0,first whole sign-off of the 1.2 GHz grade FAIL: clk arrival 266.2 ps over its band (root buffer copied by the tree builder); locked runs limits and infinity fail their sweep summary at 12:1 and stop coverage and mutants; sdc refuses the locked port limits; infinity faults uncatchable; power 60.69 mW; drop 0.73%
 29_release_1_4_signoff_1200,b9028ae,2,signoff,86542,12198.0,57.0,21.2,0,5.8,0,0,1.2 GHz grade built without gate copies: clk arrival 257.6 ps; faults 13 of 13 on the scaled infinity run; drop 0.776% over its 0.75% goal (pending); bench coverage mutants gatesim sdc open; power 61.07 mW; second build 261.5 ps by the own measure
 30_release_1_4,b9028ae,2,release,82176,11911.8,56.3,33.7,0,7.4,0,0,fresh clones: 1.0 GHz grade rebuilt to the same netlists and DEF; make signoff GRADES=1000 PASS (31 checks with record) and own checks pass; --release PASS (31 checks) after a first attempt lost six faults to a full disk; CI passed at 2c35ef2 in about 12 min
+31_release_1_4_grid_1200,8257dc4,2,signoff,86264,12170.1,56.9,22.4,0,6.4,0,0,1.2 GHz grade with M6 straps at 2.7 um: drop 0.672% (goal 0.75%) / power 61.23 mW / clk arrival 253.6 ps; SIGNOFF OPEN on the locked items alone (goals pass); second build at density 0.605: drop 0.740% / arrival 260.7 ps; 1.0 GHz grade rebuilt to the same DEF; FF Liberty miss of pt_ready (4.4 ps)

@@ -24,32 +24,33 @@ final layouts.
 The targets of the specification are set against the measured results of
 both grades of release 1.4 in the following table. The figures come from
 the whole sign-off runs of the 1.0 GHz grade (run 27, level bucket_engine,
-layout of commit 3322a74, run 26) and of the 1.2 GHz grade (run 29, level
-bucket_engine_1200, layout of commit aaa0caa), unless the last column names
+layout of commit 3322a74, run 26) and of the 1.2 GHz grade (run 31, level
+bucket_engine_1200, layout of commit 8257dc4), unless the last column names
 another run of [runs/](runs/). The 1.2 GHz grade is not signed off: its
-level has open items, each a pending row (see Status).
+level has open items from its locked files, each a pending row (see
+Status).
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|---|
-| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (1.2 GHz for the second grade), setup slack >= 0 | +33.7 ps | +21.2 ps | sign-off slack |
-| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | +5.8 ps | sign-off slack |
+| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (1.2 GHz for the second grade), setup slack >= 0 | +33.7 ps | +22.4 ps | sign-off slack |
+| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | +6.4 ps | sign-off slack |
 | Ring clock, scan shift | 100 MHz | met | met | sign-off slack |
 | Port budgets, west / east / ring | 50% / 45% of the period, 4 ns | 500 / 450 ps, met | 417 / 375 ps, met by the timing; the sign-off cannot read the budgets (pending), make port-budgets holds them | sign-off sdc, make port-budgets |
-| Stall and digit broadcasts | no exception | none covers them; stall +248.5 ps setup, +95.6 ps hold; broadcasts +156.6 and +49.2 ps | stall +175.5 ps setup, +109.9 ps hold; broadcasts +73.3 and +60.1 ps | make path-classes, runs 26 and 29 |
+| Stall and digit broadcasts | no exception | none covers them; stall +248.5 ps setup, +95.6 ps hold; broadcasts +156.6 and +49.2 ps | stall +148.4 ps setup, +103.8 ps hold; broadcasts +40.8 and +50.7 ps | make path-classes, runs 26 and 31 |
 | Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | 208 (41,685 cycles) | sign-off goals |
 | Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | the same RTL | mont_mul unit bench |
-| Size | about 84,000 cells at d = 2 (ceiling 100,000) | 71,339 synthesized, 82,176 placed | 74,947 synthesized, 86,542 placed | sign-off size, runs 26 and 29 |
+| Size | about 84,000 cells at d = 2 (ceiling 100,000) | 71,339 synthesized, 82,176 placed | 74,947 synthesized, 86,264 placed | sign-off size, runs 26 and 31 |
 | Outline | 4:1, frozen at RTL freeze, die at most 46,112 um2 | core 104.598 x 419.04 um, die 46,112 um2 | the same | sign-off goals |
 | Pins | those of release 1.1 | abstract equal to views/bucket_engine_1.1.lef | the same | sign-off rebuilt |
-| Utilization after routing | | 56.3% of the core | 57.0% of the core | sign-off placement |
-| SLVT share | <= 25% of cells | 3.6% | 11.5% | make measure |
-| Static IR drop, SRAMs at 3 mW (3.6 mW at 1.2 GHz) | <= 3% a rail; 0.90% and 0.75% given to the chip | 0.69% | 0.78%, over its goal of 0.75% (pending) | sign-off ir, goals |
-| Power at SS on the workload | predicted 50.43 and 61.06 mW; goals 51.1 and 62.3 mW | 49.49 mW (leakage 1.60 mW) | 61.07 mW (leakage 2.13 mW) | sign-off power, goals |
-| Mean clk arrival at SS | 250.9 ps of release 1.1, within 10 ps | 254.9 ps | 257.6 ps | sign-off clocks, goals |
+| Utilization after routing | | 56.3% of the core | 56.9% of the core | sign-off placement |
+| SLVT share | <= 25% of cells | 3.6% | 11.2% | make measure |
+| Static IR drop, SRAMs at 3 mW (3.6 mW at 1.2 GHz) | <= 3% a rail; 0.90% and 0.75% given to the chip | 0.69% | 0.67%, with M6 straps twice as dense (second build 0.74%) | sign-off ir, goals, run 31 |
+| Power at SS on the workload | predicted 50.43 and 61.06 mW; goals 51.1 and 62.3 mW | 49.49 mW (leakage 1.60 mW) | 61.23 mW (leakage 2.11 mW) | sign-off power, goals |
+| Mean clk arrival at SS | 250.9 ps of release 1.1, within 10 ps | 254.9 ps | 253.6 ps (second build 260.7 ps) | sign-off clocks, goals, run 31 |
 | SRAM clock gates | one per SRAM, driving its clock pin alone | 9 SRAMs behind 9 gates | 9 behind 9 | make sram-gates |
 | Routing layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | the same | sign-off routing |
-| Clock skew at port registers, SS | | 6.6 ps | 15.9 ps | sign-off clocks |
-| Hold buffers | | 1,887 | 1,428 | make hold-buffers, runs 26 and 29 |
+| Clock skew at port registers, SS | | 6.6 ps | 12.5 ps | sign-off clocks |
+| Hold buffers | | 1,887 | 1,438 | make hold-buffers, runs 26 and 31 |
 | DRC, LVS | clean | 0 violations, 7 of 7 LVS items | 0 violations, 7 of 7 LVS items | sign-off drc, lvs |
 | Scan | full, eight chains | 12,822 scan flops in 8 chains; shift simulation passes | the same chains by count; passes | make scan-sim |
 | Function at the grade's clock | the locked testbench passes | 12 of 12 runs, netlists too | 10 of 12; limits and infinity fail their own sweep summary at 12:1 (pending), and pass with the sweep scaled | sign-off bench, make test-race-1200 |
@@ -95,7 +96,8 @@ RTL freeze is declared at commit d26d3bb, with the outline of its first full
 synthesis at 52% starting utilization (core 104.598 x 419.04 um) frozen in
 flow/settings.tcl and held by the locked limits as a goal. Both grades of
 release 1.4 keep that outline, the floorplan, the grid and the pins of
-release 1.0. `make signoff` builds and judges both grades, one after the
+release 1.0, except that the 1.2 GHz grade has its M6 straps at half the
+pitch inside the same abstract. `make signoff` builds and judges both grades, one after the
 other; GRADE=1200 selects the 1.2 GHz grade in every other target.
 
 Closed:
@@ -116,17 +118,23 @@ Closed:
   ports, and the broadcasts and quotient copies left to the repairs (plan
   section 16.2).
 - Both grades laid out from synthesis in the frozen outline, and a second
-  build of each for the run-to-run noise (runs 26 and 29). The 1.2 GHz
+  build of each for the run-to-run noise (runs 26, 29 and 31). The 1.2 GHz
   grade builds its clock tree without copies of clock gates, which had
   copied the root buffer and put its mean clk arrival 5 ps over the band
-  (run 28).
+  (run 28), and has its M6 straps twice as dense, which took its drop from
+  0.776% to 0.672% under its goal of 0.75% (run 31, chosen by make
+  drop-sensitivity).
 - The whole sign-off of the 1.0 GHz grade with the goals on drop, power
   and clock arrival, the rebuilt abstract and 13 faults (SIGNOFF PASS, run
   27), and its fresh-clone rebuild and release bars (run 30); the whole
-  sign-off of the 1.2 GHz grade with its own goals (runs 28 and 29).
+  sign-off of the 1.2 GHz grade with its own goals (runs 28, 29 and 31),
+  where every check that the project controls passes, the goals on drop,
+  power and clock arrival among them (run 31).
 - The hand-off views of both grades (make handoff, GRADE=1200 make handoff)
-  with their own checks, the integration notes with each grade's power for
-  64 copies and the 1.2 GHz grade's budgets, arrival, drop share and chains.
+  with their own checks, which pass but for one arc of the 1.2 GHz grade's
+  Liberty view at FF (under Open), and the integration notes with each
+  grade's power for 64 copies and the 1.2 GHz grade's budgets, arrival,
+  drop share and chains.
 - Releases 1.0 to 1.3, signed off and released at their commits.
 
 Open:
@@ -147,14 +155,20 @@ Open:
   on the same runs and are pending rows too. The 1.0 GHz level draws both
   on the same RTL and bench, and the six faults of the infinity flag fail
   the scaled run at 1.2 GHz.
-- The 1.2 GHz grade misses its drop goal of 0.75% (the prediction with 2%)
-  with 0.78% on VDD, at a clock leaf buffer, since its tree without gate
-  copies draws more current at the root and leaves (run 29). It is a
-  pending row, and the integration notes give the chip 0.78%. Denser straps
-  over the middle channel were not tried.
-- The mean clk arrival of the 1.2 GHz grade (257.6 ps) lies 3.3 ps inside
-  its band, and a second build came out at 261.5 ps by the project's own
-  measure, so a rebuild can leave the band.
+- The drop and the mean clk arrival of the 1.2 GHz grade meet their goals
+  (0.672% against 0.75%, 253.6 ps in 240.9 to 260.9 ps), but a second
+  build of the same commit read 0.740% and 260.7 ps (run 31), so the
+  run-to-run noise is more than the 2% that the goals allow and a rebuild
+  can reach either edge. Its worst spots are clock leaf buffers, in the
+  second build one abutting a clock gate.
+- The 1.2 GHz grade's Liberty view at FF fails the own check on one arc:
+  the layout tool's timing model gives pt_ready's late clock-to-output rise
+  4.4 ps later than flat timing at the 5 fF port load (tolerance 3 ps),
+  since it kept too few load points for that arc (run 31). The model is
+  pessimistic there, and its early arcs agree within 0.1 ps.
+- The global-route stage writes its list of congested edges only when there
+  is one and does not remove an old list, so a rebuilt folder can hold the
+  list of an earlier build beside a report with none (run 31).
 - Five mutants survive the sign-off draw, as in every release. Each fails a
   check outside it: the ring unit bench, the bank read check of the
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
@@ -216,6 +230,7 @@ GRADE selects (1000 by default, or 1200):
 | `make test-race-1200` | the runs limits and infinity with the LIMIT race swept at a 12:1 clock ratio |
 | `make port-budgets`, `make port-budgets-bad` | every pt_* and bk_* delay of the written functional SDC against the limits; and a cut budget that must fail |
 | `make power-groups` | workload power by group from a sign-off power report |
+| `make drop-sensitivity` | static drop of the final layout with the resistance of some layers halved, as a guide to denser straps (a diagnostic) |
 | `make model` | the two Murphi models of the protocol (outside CI) |
 
 Required tools: the machine's `signoff` command, which is the project's
