@@ -5,6 +5,10 @@
 set ::clock_tree_built 1
 set stage_input 11_detail_route
 source flow/open.tcl
+
+# The router writes its list of congested edges only when it has one, so the
+# list of an earlier build goes first.
+file delete $build_dir/11_eco.congestion
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -15,6 +15,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# The router writes a list of congested edges only when it has one, so the
+# lists of an earlier build go first.
+file delete $build_dir/10_global_route.congestion $build_dir/10_global_route.repaired.congestion
 global_route \
     -congestion_iterations 100 \
     -congestion_report_file $build_dir/10_global_route.congestion \
