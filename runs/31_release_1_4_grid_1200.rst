@@ -72,8 +72,9 @@ Detailed routing ended with no violation in both builds, and the ECO stage
 found nothing to repair. The global router's final report names its
 congested edges, at or one track over capacity, all vertical in the middle
 channel. Its list is written only when there is one, so build/flow_1200
-kept the list of run 29 beside the report of run 31, which has none; the
-stage does not remove an old list.
+kept the list of run 29 beside the report of run 31, which has none.
+Commit dfb20b5 has the global-route and ECO stages remove the lists of an
+earlier build first; both grades rebuilt with it to the same DEFs.
 
 3 Sign-off
 ==========

@@ -166,9 +166,6 @@ Open:
   4.4 ps later than flat timing at the 5 fF port load (tolerance 3 ps),
   since it kept too few load points for that arc (run 31). The model is
   pessimistic there, and its early arcs agree within 0.1 ps.
-- The global-route stage writes its list of congested edges only when there
-  is one and does not remove an old list, so a rebuilt folder can hold the
-  list of an earlier build beside a report with none (run 31).
 - Five mutants survive the sign-off draw, as in every release. Each fails a
   check outside it: the ring unit bench, the bank read check of the
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
