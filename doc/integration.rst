@@ -778,6 +778,7 @@ between the middle two, so at the 5 fF port load the model gives its late
 clock-to-output rise 4.4 ps later than flat timing (285.5 against 281.1 ps
 with the derate), over the check's 3 ps (run 31). The model is pessimistic
 there, and its early arcs, which set hold at the chip, agree within 0.1 ps.
+The view of a second build of the grade passed the same check.
 The 1.2 GHz grade is not signed off. Its level ends SIGNOFF OPEN (run 31).
 The open items are the port budget items of the constraints check, the two
 locked bench runs whose LIMIT race sweep is set for a 10:1 clock ratio, and

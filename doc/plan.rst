@@ -611,7 +611,7 @@ Both functional files set these figures and read the shared port
 constraints (constraints/func_ports.sdc). The shift mode is common to both.
 The repair margins and the threshold-voltage mix of the flow are the same
 for both grades, since the 1.2 GHz grade closed with them at 11.5% SLVT
-(run 29). The clock tree differs: the 1.2 GHz grade is built without
+(run 29) and 11.2% (run 31). The clock tree differs: the 1.2 GHz grade is built without
 copies of clock gates, with which the tree builder also copied the root
 buffer and put the mean clk arrival 5 ps over its band (run 28). The 1.2
 GHz level's design file differs from design.json only in the clk period, so
@@ -678,8 +678,8 @@ Scaled with the predicted power it is 0.736%, so the 1.2 GHz grade holds
 (REL14-2). The review's estimate of 0.95 to 1.0% scaled release 1.3's drop
 with the total power, which the trial did not bear out. The layout built
 without gate copies dropped 0.776% (run 29), over that goal, since its tree
-draws more current at the root and leaf buffers; the chip is given 0.78%
-for the 1.2 GHz variant and the miss stayed open.
+draws more current at the root and leaf buffers, and the miss was left
+open in that release record.
 
 The cause was read from that layout with make drop-sensitivity, which
 solves the grid again with the sign-off's workload power and the resistance
@@ -694,8 +694,10 @@ The 1.2 GHz grade therefore has its M6 straps at 2.7 um in place of 5.4 um
 M9 pins. Built so (run 31), it routed with no overflow, M6 at 21.8% of its
 fewer tracks, and the sign-off read a drop of 0.624% on VDD and 0.672% on
 VSS, under the goal of 0.75%, with the power at 61.23 mW and the mean clk
-arrival at 253.6 ps. The chip is given 0.75% for the 1.2 GHz variant, as
-planned. The 1.0 GHz grade keeps its grid and was rebuilt to the same DEF.
+arrival at 253.6 ps. A second build at a placement density of 0.605 read
+0.740% and 260.7 ps, inside both goals but near their edges, so the
+run-to-run noise of this grade is larger than the 2% that its goals allow.
+The chip is given 0.75% for the 1.2 GHz variant, as planned. The 1.0 GHz grade keeps its grid and was rebuilt to the same DEF.
 
 The two goals of each grade are given in the following table.
 

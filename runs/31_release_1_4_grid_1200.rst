@@ -172,7 +172,10 @@ output is not linear between 5.76 and 46.08 fF, so at the SDC's 5 fF load
 the derate, later than flat timing. Its fall arc, on the same points, is
 off by 0.4 ps, and the early arcs by 0.1 ps. The check's tolerance of 3 ps
 stays, and the miss is listed in the README and the integration notes. The
-view at SS passed, and so did the views of run 29.
+view at SS passed, and so did the views of run 29. On the second build,
+GRADE=1200 make handoff and handoff-check-liberty at two threads passed at
+FF, with pt_ready's late rise within 0.45 ps, so the miss follows the
+layout, through the load points that the writer keeps.
 
 5 Items left open, tried again
 ==============================

@@ -165,7 +165,8 @@ Open:
   the layout tool's timing model gives pt_ready's late clock-to-output rise
   4.4 ps later than flat timing at the 5 fF port load (tolerance 3 ps),
   since it kept too few load points for that arc (run 31). The model is
-  pessimistic there, and its early arcs agree within 0.1 ps.
+  pessimistic there, and its early arcs agree within 0.1 ps. The view of
+  the second build passed the same check (0.45 ps on that arc).
 - Five mutants survive the sign-off draw, as in every release. Each fails a
   check outside it: the ring unit bench, the bank read check of the
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
