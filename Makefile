@@ -169,7 +169,8 @@ include tools/checks.mk
 # by side ran out of memory. For each, every stage is rebuilt to GDS and the
 # hand-off views are written, since the sign-off's rebuilt check reads the
 # abstract. The sign-off command and the own checks then all run, even after
-# one of them fails, so that one run shows every miss.
+# one of them fails, so that one run shows every miss. The command ends with
+# status 0 on SIGNOFF OPEN too, so only its SIGNOFF PASS line passes.
 SIGNOFF_JOBS ?= 8
 GRADES       ?= 1000 1200
 
@@ -188,7 +189,9 @@ signoff-level:
 	@failed=""; \
 	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(LEVEL) \
 		> $(BUILD)/signoff/$(LEVEL).log 2>&1 || failed="$$failed sign-off"; \
-	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|N/A)" $(BUILD)/signoff/$(LEVEL).log; \
+	grep -hE "^(SIGNOFF|PASS|FAIL|ERROR|OPEN|N/A)" $(BUILD)/signoff/$(LEVEL).log; \
+	grep -q "^SIGNOFF PASS $(LEVEL):" $(BUILD)/signoff/$(LEVEL).log \
+		|| case "$$failed" in *sign-off*) ;; *) failed="$$failed sign-off";; esac; \
 	for target in handoff-check measure path-classes sram-inputs sram-gates scan-sim xcheck checks-bad handoff-check-bad \
 		port-budgets port-budgets-bad \
 		$(if $(filter 1200,$(GRADE)),test-race-1200); do \
