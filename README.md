@@ -57,18 +57,22 @@ Status).
 
 ## Releases
 
-Release 1.4 is commit 2c35ef2. It adds the 1.2 GHz grade beside the 1.0
+Release 1.4 is commit 104559f. It adds the 1.2 GHz grade beside the 1.0
 GHz grade, from one RTL whose timing fixes change no cycle at a unit's
 ports, and both layouts, views and scan chains are new. The 1.0 GHz grade
-is signed off (SIGNOFF PASS, 30 checks, run 27). In a fresh clone with an
-empty build folder its every stage rebuilt to the same netlist and DEF,
-`make signoff GRADES=1000` passed with the own checks, and
-`signoff run signoff/bucket_engine.toml --release` passed (SIGNOFF PASS, 31
-checks, run 30). CI passed at commit 2c35ef2 in about 12 minutes.
-The 1.2 GHz grade is released as not signed off: its whole sign-off ends
-SIGNOFF OPEN (run 29, 25 checks passed), with every timing, electrical,
-layout, power and fault check passing and the items listed under Status
-open, so its release bars cannot pass. Later commits change only records and documents.
+is signed off (SIGNOFF PASS, 30 checks, run 27). In fresh clones with an
+empty build folder its every stage rebuilt to the same netlist and DEF and
+`make signoff GRADES=1000` passed with the own checks (runs 30 and 32, the
+latter at commit 062fe4c), and `signoff run signoff/bucket_engine.toml
+--release` passed on the same DEF (SIGNOFF PASS, 31 checks, run 30). The
+1.2 GHz grade was built again at commit 8257dc4 with M6 straps twice as
+dense (run 31), and is released as not signed off: in a fresh clone of
+commit 904d317 it rebuilt to the same DEF and its whole sign-off ended
+SIGNOFF OPEN with 26 checks passed, the goals and the record among them,
+open only on the rows of its locked limits and locked bench (run 32), so
+its release bars cannot pass. Its own checks passed there but for one arc
+of the Liberty view at FF. Later commits change only records and
+documents.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
@@ -139,7 +143,7 @@ Closed:
 
 Open:
 
-- The 1.2 GHz grade is not signed off. Its locked limits give the point and
+- The 1.2 GHz grade is not signed off (runs 31 and 32). Its locked limits give the point and
   bucket budgets both in ns and as shares of the period, which the sign-off
   command refuses (input_pct "in place of input_ns"), so its sdc check
   judges no port budget of the level. The four items are pending rows, and
