@@ -101,8 +101,11 @@ synthesis at 52% starting utilization (core 104.598 x 419.04 um) frozen in
 flow/settings.tcl and held by the locked limits as a goal. Both grades of
 release 1.4 keep that outline, the floorplan, the grid and the pins of
 release 1.0, except that the 1.2 GHz grade has its M6 straps at half the
-pitch inside the same abstract. `make signoff` builds and judges both grades, one after the
-other; GRADE=1200 selects the 1.2 GHz grade in every other target.
+pitch inside the same abstract. `make signoff` builds and judges both
+grades, one after the other, and passes a grade only on the sign-off's
+SIGNOFF PASS line and every own check (the command ends with status 0 on
+SIGNOFF OPEN as well, which make signoff took as a pass until run 32);
+GRADE=1200 selects the 1.2 GHz grade in every other target.
 
 Closed:
 
@@ -130,10 +133,11 @@ Closed:
   drop-sensitivity).
 - The whole sign-off of the 1.0 GHz grade with the goals on drop, power
   and clock arrival, the rebuilt abstract and 13 faults (SIGNOFF PASS, run
-  27), and its fresh-clone rebuild and release bars (run 30); the whole
-  sign-off of the 1.2 GHz grade with its own goals (runs 28, 29 and 31),
-  where every check that the project controls passes, the goals on drop,
-  power and clock arrival among them (run 31).
+  27), and its fresh-clone rebuilds and release bars (runs 30 and 32); the
+  whole sign-off of the 1.2 GHz grade with its own goals (runs 28, 29 and
+  31) and its fresh-clone rebuild (run 32), where every check that the
+  project controls passes, the goals on drop, power and clock arrival
+  among them.
 - The hand-off views of both grades (make handoff, GRADE=1200 make handoff)
   with their own checks, which pass but for one arc of the 1.2 GHz grade's
   Liberty view at FF (under Open), and the integration notes with each
@@ -217,7 +221,7 @@ GRADE selects (1000 by default, or 1200):
 | Target | What it does |
 |---|---|
 | `make place`, `make final gds` | synthesis to detailed placement; clock tree, routing, ECO stage, filler and GDS |
-| `make signoff` | for both grades in turn, rebuilds every stage to GDS, runs the sign-off command and the own checks with their failing cases |
+| `make signoff` | for both grades in turn, rebuilds every stage to GDS, runs the sign-off command and the own checks with their failing cases; passes only on SIGNOFF PASS |
 | `make signoff-level` | the same for the grade that GRADE selects |
 | `make handoff` | GDS, LEF, Liberty at SS and FF, scan netlist, SPEF and SDC in build/handoff (build/handoff_1200) |
 | `make handoff-check`, `make handoff-check-bad` | own checks of the hand-off views: Liberty against flat timing, LEF against the final DEF, netlist proof in two steps and scan shift, SDC on the hand-off netlist; and their bad cases |
