@@ -106,4 +106,6 @@ signoff run signoff/bucket_engine_1200.toml --release was not run, since
 the level is open on rows that a release does not take. CI passed at commit
 429efb5 in 22.5 minutes (slower beside the two clones), with both grades'
 stages; the later commits change the flow only in removing old congestion
-lists, the make signoff verdict, records and documents.
+lists, the make signoff verdict, records and documents. CI passed again at
+commit 1bce5ee, which holds all of them, in 18 minutes in a fresh clone
+with an empty HOME.

@@ -71,8 +71,8 @@ commit 904d317 it rebuilt to the same DEF and its whole sign-off ended
 SIGNOFF OPEN with 26 checks passed, the goals and the record among them,
 open only on the rows of its locked limits and locked bench (run 32), so
 its release bars cannot pass. Its own checks passed there but for one arc
-of the Liberty view at FF. Later commits change only records and
-documents.
+of the Liberty view at FF. CI passed at commit 1bce5ee in 18 minutes.
+Later commits change only records and documents.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
