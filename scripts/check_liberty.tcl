@@ -14,9 +14,10 @@ set mode      func
 set failures  {}
 
 # The model's tables hold the timer's own figures at their grid points. Only
-# the clock-to-output arcs are read between two grid points (2.88 and 23.04 fF
-# around the 5 fF port load), where linear interpolation of a buffer's delay
-# erred by under 1 ps. The rest is rounding to 0.01 ps.
+# the clock-to-output arcs are read between two grid points around the port
+# load (the writer chooses them for each layout: 2.88 and 23.04 fF, or 5.76
+# and 46.08 fF), where linear interpolation of a buffer's delay erred by under
+# 1 ps. The rest is rounding to 0.01 ps.
 set tolerance 3.0
 
 if {[info exists ::env(THREADS)]} {
@@ -285,6 +286,15 @@ if {$bare_drivers} {
 set ::clock_tree_built 1
 read_sdc $sdc_dir/[expr {$mode eq "func" ? [file tail $func_sdc] : "$mode.sdc"}]
 set_propagated_clock [all_clocks]
+
+# The port budgets stand against a register's clock pin, which shares part of
+# the tree with every launching register, so reconvergence credit differs from
+# path to path. With the credit on, the path of the worst slack at an output
+# need not be its latest arrival (pt_ready at FF on one 1.2 GHz layout: worst
+# slack from the reset synchronizer at 281.05 ps, latest arrival from its own
+# register at 285.11 ps). The model's arcs are arrivals with no such credit,
+# so paths are picked with the credit off. The figures compared carry none.
+set ::sta_crpr_enabled 0
 
 # The model's delay arcs carry no OCV derate, since the top applies its own,
 # but its constraints do. The mode's derates are taken from its SDC.
