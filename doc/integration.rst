@@ -418,8 +418,7 @@ The following limits apply to the figures and views above.
   budget, because the grade's locked limits give each point and bucket
   budget both in ns and as a share of the period, which the check refuses.
   make port-budgets stands in (section 13.2).
-* The 1.2 GHz grade's whole sign-off is open on the items of section 13.5,
-  and its Liberty view at FF gives pt_ready's late rise 4.4 ps late.
+* The 1.2 GHz grade's whole sign-off is open on the items of section 13.5.
 * The block has 82,176 placed cells in the 1.0 GHz grade and 86,264 in the
   1.2 GHz grade of release 1.4, at the smallest allowed digit width. The first estimate of 50,000 cells was below every unit's
   synthesized size, and the plan now gives about 84,000.
@@ -770,15 +769,15 @@ Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 ---------------------
 
 GRADE=1200 make handoff writes the views of section 7 for the 1.2 GHz grade
-into build/handoff_1200. make handoff-check passed on the LEF, the netlist
-and the SDC, and on the Liberty view at SS, but not at FF: the timing model
-that the layout tool writes keeps the load points 1.92, 5.76, 46.08 and
-92.16 fF for the late arcs of pt_ready, whose rise delay is not linear
-between the middle two, so at the 5 fF port load the model gives its late
-clock-to-output rise 4.4 ps later than flat timing (285.5 against 281.1 ps
-with the derate), over the check's 3 ps (run 31). The model is pessimistic
-there, and its early arcs, which set hold at the chip, agree within 0.1 ps.
-The view of a second build of the grade passed the same check.
+into build/handoff_1200. make handoff-check passed on the LEF, the netlist,
+the SDC and the Liberty views at SS and FF (run 33). At FF the late
+clock-to-output rise of pt_ready is 285.5 ps in the model and 285.1 ps in
+flat timing, with the derate. Its latest path starts at the point port's
+ready register; a path from the compute reset synchronizer arrives 4 ps
+earlier but has less slack inside the block, since the port budgets stand
+against a register's clock pin and reconvergence credit differs between
+the two launches. The model gives the latest arrival, as a top needs.
+
 The 1.2 GHz grade is not signed off. Its level ends SIGNOFF OPEN (run 31).
 The open items are the port budget items of the constraints check, the two
 locked bench runs whose LIMIT race sweep is set for a 10:1 clock ratio, and

@@ -177,6 +177,10 @@ GRADE=1200 make handoff and handoff-check-liberty at two threads passed at
 FF, with pt_ready's late rise within 0.45 ps, so the miss follows the
 layout, through the load points that the writer keeps.
 
+(Run 33 found another cause: the check compared the model with the arrival
+of the worst-slack path, which here was not the latest arrival. The
+explanation by load points above does not hold.)
+
 5 Items left open, tried again
 ==============================
 

@@ -71,8 +71,10 @@ commit 904d317 it rebuilt to the same DEF and its whole sign-off ended
 SIGNOFF OPEN with 26 checks passed, the goals and the record among them,
 open only on the rows of its locked limits and locked bench (run 32), so
 its release bars cannot pass. Its own checks passed there but for one arc
-of the Liberty view at FF. CI passed at commit 1bce5ee in 18 minutes.
-Later commits change only records and documents.
+of the Liberty view at FF, which was a fault of that check's path choice,
+mended at commit 3ed5b6e (run 33). CI passed at commit 1bce5ee in 18
+minutes. Later commits change the Liberty check, the pending list, records
+and documents, and no layout, view or limit.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
@@ -139,8 +141,8 @@ Closed:
   project controls passes, the goals on drop, power and clock arrival
   among them.
 - The hand-off views of both grades (make handoff, GRADE=1200 make handoff)
-  with their own checks, which pass but for one arc of the 1.2 GHz grade's
-  Liberty view at FF (under Open), and the integration notes with each
+  with their own checks, the Liberty views at SS and FF of both grades
+  among them (run 33), and the integration notes with each
   grade's power for 64 copies and the 1.2 GHz grade's budgets, arrival,
   drop share and chains.
 - Releases 1.0 to 1.3, signed off and released at their commits.
@@ -150,9 +152,10 @@ Open:
 - The 1.2 GHz grade is not signed off (runs 31 and 32). Its locked limits give the point and
   bucket budgets both in ns and as shares of the period, which the sign-off
   command refuses (input_pct "in place of input_ns"), so its sdc check
-  judges no port budget of the level. The four items are pending rows, and
-  make port-budgets stands in. The timing checks themselves pass with 417
-  and 375 ps in the SDC.
+  judges no port budget of the level. The four items are pending rows
+  whose reasons start with 'tool:', tried again with signoff 1.6d in run 33,
+  and make port-budgets stands in. The timing checks themselves pass with
+  417 and 375 ps in the SDC.
 - The locked runs limits and infinity fail at 0.833 ns on their own sweep
   summary alone: the case sweep is set in clk cycles for a 10:1 clock ratio
   and does not reach both sides of the LIMIT write at 12:1 (0 of 14 points
@@ -169,12 +172,6 @@ Open:
   run-to-run noise is more than the 2% that the goals allow and a rebuild
   can reach either edge. Its worst spots are clock leaf buffers, in the
   second build one abutting a clock gate.
-- The 1.2 GHz grade's Liberty view at FF fails the own check on one arc:
-  the layout tool's timing model gives pt_ready's late clock-to-output rise
-  4.4 ps later than flat timing at the 5 fF port load (tolerance 3 ps),
-  since it kept too few load points for that arc (run 31). The model is
-  pessimistic there, and its early arcs agree within 0.1 ps. The view of
-  the second build passed the same check (0.45 ps on that arc).
 - Five mutants survive the sign-off draw, as in every release. Each fails a
   check outside it: the ring unit bench, the bank read check of the
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
