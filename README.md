@@ -73,8 +73,16 @@ open only on the rows of its locked limits and locked bench (run 32), so
 its release bars cannot pass. Its own checks passed there but for one arc
 of the Liberty view at FF, which was a fault of that check's path choice,
 mended at commit 3ed5b6e (run 33). CI passed at commit 1bce5ee in 18
-minutes. Later commits change the Liberty check, the pending list, records
-and documents, and no layout, view or limit.
+minutes.
+
+Later commits change the Liberty check, the pending list, records and
+documents, and no layout, view or limit. At commit 3dcdd17 one fresh clone
+rebuilt both grades to the same DEFs (run 34): `make signoff` passed the
+1.0 GHz grade with every own check, the 1.2 GHz grade passed every own
+check, the Liberty views at SS and FF among them, and ended SIGNOFF OPEN on
+its locked rows alone, and `signoff run signoff/bucket_engine.toml
+--release` passed (SIGNOFF PASS, 31 checks). CI passed at that commit in
+15 minutes.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
@@ -135,10 +143,10 @@ Closed:
   drop-sensitivity).
 - The whole sign-off of the 1.0 GHz grade with the goals on drop, power
   and clock arrival, the rebuilt abstract and 13 faults (SIGNOFF PASS, run
-  27), and its fresh-clone rebuilds and release bars (runs 30 and 32); the
+  27), and its fresh-clone rebuilds and release bars (runs 30, 32 and 34); the
   whole sign-off of the 1.2 GHz grade with its own goals (runs 28, 29 and
-  31) and its fresh-clone rebuild (run 32), where every check that the
-  project controls passes, the goals on drop, power and clock arrival
+  31) and its fresh-clone rebuilds (runs 32 and 34), where every check that
+  the project controls passes, the goals on drop, power and clock arrival
   among them.
 - The hand-off views of both grades (make handoff, GRADE=1200 make handoff)
   with their own checks, the Liberty views at SS and FF of both grades
