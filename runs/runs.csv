@@ -36,3 +36,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 32_release_1_4_fresh_clones,062fe4c,2,release,86264,12170.1,56.9,22.4,0,6.4,0,0,fresh clones: both grades rebuilt to the same netlists and DEFs; make signoff GRADES=1000 passed (SIGNOFF PASS 31 checks with record); GRADES=1200 at 904d317 SIGNOFF OPEN (26 passed incl. goals and record) on the locked items with the FF Liberty miss; first 1200 attempt killed for memory beside the 1000 run; make signoff now requires the SIGNOFF PASS line
 33_liberty_check_and_tool_rows,3ed5b6e,2,handoff,,,,,,,,,Liberty check picks paths by arrival with reconvergence credit off: the FF miss of pt_ready (4.42 ps) was the worst-slack path (281.05 ps) against the latest arrival (285.11 ps) that the model gives; both grades pass at SS and FF (0.37 ps on that arc); sdc --only of the 1.2 GHz grade still refused by signoff 1.6d; its rows now marked tool:
 34_fresh_clone_both_grades,3dcdd17,2,release,86264,12170.1,56.9,22.4,0,6.4,0,0,one fresh clone: both grades rebuilt to the DEFs of runs 31/32; make signoff GRADES="1200 1000": 1.0 GHz SIGNOFF PASS (31) with own checks; 1.2 GHz SIGNOFF OPEN (26 passed) on the locked rows alone with every own check passing (Liberty SS and FF); 1.0 GHz --release PASS (31); CI passed at 3dcdd17 in 14.9 min
+35_clock_cell_padding_trial,9c67f7f,2,trial,86201,,,21.3,0,5.5,0,0,trial not adopted: one site of padding around clock buffers and gates in the 1.2 GHz grade; drop 0.651% / 0.738% at densities 0.60 / 0.605 (run 31: 0.672% / 0.740%) and arrival 253.9 / 260.7 ps; noise not reduced; worst spots are BUFx12f leaf buffers, one beside a clock gate in the next row
