@@ -1,10 +1,10 @@
 ..
    =============================================================================
-   35_clock_cell_padding_trial.rst : padding around clock cells, 1.2 GHz grade
+   35_clock_cell_padding_trial.rst : trials on the clock cells, 1.2 GHz grade
    =============================================================================
 
 =====================================================================
-Run 35: a trial of padding around clock cells for the drop's noise
+Run 35: two trials on the clock cells for the drop's noise
 =====================================================================
 
 Run 31 left the 1.2 GHz grade's drop and mean clk arrival within their goals
@@ -64,12 +64,36 @@ moves with the placement density through the tree, not with the padding.
 Both spots are BUFx12f leaf buffers, which switch every cycle, on a
 rail segment between two M5 straps.
 
-4 Outcome
+4 Second trial: no BUFx12f in the tree
+======================================
+
+The same two clones, with the padding taken out again, then built the
+grade with the clock tree's buffer list cut to BUFx8 and BUFx4f (the root
+buffer stays BUFx16f), so that no leaf buffer is a BUFx12f, and ran the
+same sign-off slice:
+
+============================== ========== ==========
+Figure                         0.60       0.605
+============================== ========== ==========
+Drop, worse rail               0.941%     0.655%
+Mean clk arrival at SS         254.5 ps   279.1 ps
+Clock skew                     41.2 ps    49.4 ps
+Setup slack                    +22.1 ps   +27.9 ps
+Hold slack                     +5.5 ps    +6.4 ps
+Workload power                 61.96 mW   61.84 mW
+Clock power                    8.49 mW    8.47 mW
+============================== ========== ==========
+
+The drop's spread grew to 0.29%, the second build's arrival left the band of
+240.9 to 260.9 ps, and power and skew rose. The worst spot at 0.60 is
+again a leaf buffer, clkbuf_leaf_29 (BUFx8, 86.35, 248.40 um), so smaller
+leaf buffers did not remove the hot spots; the tree only became deeper.
+
+5 Outcome
 =========
 
-The trial is not adopted, and the released layouts are unchanged. The next
-measures that follow from the cause are a smaller leaf buffer (BUFx8 or
-BUFx4f at the leaves, more of them), keeping a clock gate out of the row
-above and below a leaf buffer, and denser M5 straps, which run 31 found the
-stronger lever but which take vertical tracks from the middle channel.
-Each needs a new layout and a new sign-off of the grade.
+Neither trial is adopted, and the released layouts are unchanged. The
+measures left that follow from the cause are keeping a clock gate out of
+the rows above and below a leaf buffer, and denser M5 straps, which run 31
+found the stronger lever but which take vertical tracks from the middle
+channel. Each needs a new layout and a new sign-off of the grade.

@@ -37,3 +37,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 33_liberty_check_and_tool_rows,3ed5b6e,2,handoff,,,,,,,,,Liberty check picks paths by arrival with reconvergence credit off: the FF miss of pt_ready (4.42 ps) was the worst-slack path (281.05 ps) against the latest arrival (285.11 ps) that the model gives; both grades pass at SS and FF (0.37 ps on that arc); sdc --only of the 1.2 GHz grade still refused by signoff 1.6d; its rows now marked tool:
 34_fresh_clone_both_grades,3dcdd17,2,release,86264,12170.1,56.9,22.4,0,6.4,0,0,one fresh clone: both grades rebuilt to the DEFs of runs 31/32; make signoff GRADES="1200 1000": 1.0 GHz SIGNOFF PASS (31) with own checks; 1.2 GHz SIGNOFF OPEN (26 passed) on the locked rows alone with every own check passing (Liberty SS and FF); 1.0 GHz --release PASS (31); CI passed at 3dcdd17 in 14.9 min
 35_clock_cell_padding_trial,9c67f7f,2,trial,86201,,,21.3,0,5.5,0,0,trial not adopted: one site of padding around clock buffers and gates in the 1.2 GHz grade; drop 0.651% / 0.738% at densities 0.60 / 0.605 (run 31: 0.672% / 0.740%) and arrival 253.9 / 260.7 ps; noise not reduced; worst spots are BUFx12f leaf buffers, one beside a clock gate in the next row
+35_clock_cell_padding_trial,9c67f7f,2,trial,87088,,,22.1,0,5.5,0,0,second trial not adopted: clock tree without BUFx12f (BUFx8 and BUFx4f) in the 1.2 GHz grade; drop 0.941% / 0.655% at densities 0.60 / 0.605; arrival 254.5 / 279.1 ps (out of band); skew 41.2 / 49.4 ps; power 61.96 / 61.84 mW

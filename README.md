@@ -179,11 +179,12 @@ Open:
   build of the same commit read 0.740% and 260.7 ps (run 31), so the
   run-to-run noise is more than the 2% that the goals allow and a rebuild
   can reach either edge. Its worst spots are BUFx12f clock leaf buffers, in
-  the second build one beside a clock gate in the next row. A trial of
-  padding at the sides of clock cells did not reduce the noise (0.651% and
-  0.738%, run 35) and was not adopted; a smaller leaf buffer, keeping clock
-  gates out of the rows next to leaf buffers, or denser M5 straps are the
-  next measures.
+  the second build one beside a clock gate in the next row. Two trials
+  did not reduce the noise and were not adopted (run 35): padding at the
+  sides of clock cells (0.651% and 0.738%), and a tree without BUFx12f
+  (0.941% and 0.655%, arrival out of its band). Keeping clock gates out of
+  the rows next to leaf buffers, or denser M5 straps, are the measures
+  left.
 - Five mutants survive the sign-off draw, as in every release. Each fails a
   check outside it: the ring unit bench, the bank read check of the
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
