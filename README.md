@@ -82,7 +82,7 @@ rebuilt both grades to the same DEFs (run 34): `make signoff` passed the
 check, the Liberty views at SS and FF among them, and ended SIGNOFF OPEN on
 its locked rows alone, and `signoff run signoff/bucket_engine.toml
 --release` passed (SIGNOFF PASS, 31 checks). CI passed at that commit in
-15 minutes.
+15 minutes. Commits after it change only records and the README.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
