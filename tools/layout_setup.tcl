@@ -16,7 +16,7 @@ set_opt_config -keep_port_buffers 1
 # other register to match: with the 1.2 placement the mean clk arrival came
 # out 18 ps later than in release 1.0. -clone_clock_gates lets the builder
 # copy such gates beside their registers, which the equivalence check proves.
-# flow/settings.tcl turns the copies off for the 1.2 GHz grade.
+# flow/settings.tcl turns the copies on for both grades.
 set clock_tree_tool_options {}
 if {$clock_gate_copies} {
     set clock_tree_tool_options {-clone_clock_gates}
