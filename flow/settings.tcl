@@ -113,7 +113,13 @@ set frozen_pin_abstract views/bucket_engine_1.1.lef
 set rail_width         0.018
 set m5_width           0.12
 set m5_spacing         0.072
-set m5_pitch           5.4
+# The 1.2 GHz grade has its M5 straps twice as dense as well (run 36). Its
+# drop still lay at clock leaf buffers on rail segments between two M5
+# straps, and two builds of one commit read 0.672% and 0.740% (run 31), too
+# close to its goal of 0.75% for a rebuild. With M5 at 2.7 um and clock gate
+# copies the two builds read 0.527% and 0.511%; the router still met the
+# middle channel's vertical demand with no overflow.
+set m5_pitch           [dict get {1000 5.4 1200 2.7} $grade]
 set m5_offset          0.30
 set m6_width           0.288
 set m6_spacing         0.096
@@ -160,12 +166,16 @@ set clock_max_skew     40
 set clock_max_slew     55
 
 # The tree builder may copy clock gates beside distant groups of their
-# registers, which keeps the mean clk arrival of the 1.0 GHz grade in the band
-# that the chip's tree holds (run 18). At 1.2 GHz it also copied the root
-# buffer north and south behind one more level and balanced every branch to
-# them, 12 ps later than a tree without copies (run 29), so that grade builds
-# its tree without.
-set clock_gate_copies  [expr {$grade == 1000}]
+# registers, which keeps the mean clk arrival of both grades in the band that
+# the chip's tree holds (runs 18 and 36). Without copies a gate whose
+# registers lie far apart needs a deep tree below it, every other branch is
+# delayed to match, and the depth flips with the placement: four builds of
+# the 1.2 GHz grade without copies read 253.6 to 288.3 ps, and two with
+# copies 246.8 and 251.1 ps (run 36). The builder also copies the root
+# buffer north and south, which put the arrival over the band in run 28,
+# but with the gates copied beside their registers the tree below the root
+# is one or two levels shallower.
+set clock_gate_copies  1
 set sram_clock_pin     clk
 
 # Each SRAM's clock gate drives its macro's 25 fF clock pin and the wire that
