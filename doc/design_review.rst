@@ -301,13 +301,18 @@ repository at release 1.3.
        missed it, the 1.2 GHz grade's M6 straps were made twice as dense
        over the whole core, chosen over denser M5 by make drop-sensitivity
        and the vertical tracks of the middle channel; the abstract and the
-       M9 pins are unchanged.
+       M9 pins are unchanged. Since a second build came near the goal, its
+       M5 straps were then made twice as dense too, with clock gate copies
+       to hold the clock arrival.
      - Power and IR checks on the trial of the unchanged RTL at 833 ps
        (0.734%, run 25) and on the first 1.4 layout (0.735%, run 28). The
        layout built without gate copies (run 29) dropped 0.776%, over the
        goal, at a clock leaf buffer. With the denser M6 straps the whole
        sign-off reads 0.672% on VSS and 0.624% on VDD and passes the goal
-       (run 31), and the chip is given 0.75%.
+       (run 31), but a second build read 0.740%. With denser M5 straps and
+       gate copies as well the whole sign-off reads 0.527% on VDD and
+       0.457% on VSS, and a second build 0.511% (run 36); the chip is given
+       0.75%.
    * - REL14-3
      - A prediction from the 1.3 groups scaled by the clock, with 2%,
        leaves about 1.2 mW for the sizing, SLVT, tree, hold buffers and the

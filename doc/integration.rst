@@ -14,8 +14,8 @@ fakeram_256x128 SRAMs, closed at SS (0.63 V, 100 C, 5% OCV) in two speed
 grades of one RTL, pins and outline: 1.0 GHz and 1.2 GHz. These notes
 describe release 1.4. Sections 1 to 9 give the 1.0 GHz grade, whose layout
 was built at commit 3322a74 (run 26) and signed off by run 27, and section
-13 gives what differs in the 1.2 GHz grade (layout of commit 8257dc4, run
-31). Sections 10 to 12 list
+13 gives what differs in the 1.2 GHz grade (layout of commit 854eefd, run
+36). Sections 10 to 12 list
 what changed for integration in the releases before. The tables printed by the
 generator described under Generated tables carry a comment saying so in the
 source of this document.
@@ -635,8 +635,7 @@ Release 1.4 adds a 1.2 GHz grade of the engine for the chip variant that
 pairs with 9.6 Gb/s HBM3E, beside the 1.0 GHz grade. Both grades have the
 function, ports, pins, outline, M9 power pins and SRAMs of release 1.3, and
 the abstract of each equals that of release 1.1 byte for byte (runs 27 and
-31),
-so one column slot serves both variants. The GDS, the netlist, the SPEF,
+36), so one column slot serves both variants. The GDS, the netlist, the SPEF,
 the Liberty views and the scan chains of both grades are new and must
 replace those of release 1.3. Test patterns of release 1.3 do not apply.
 
@@ -651,13 +650,14 @@ activity of the workload run at the grade's clock.
 Grade    Power, 1 copy  Power, 64 copies  Leakage, 1   Leakage, 64 copies
 ======== ============== ================= ============ ===================
 1.0 GHz  49.5 mW        3.17 W            1.60 mW      102 mW
-1.2 GHz  61.2 mW        3.92 W            2.11 mW      135 mW
+1.2 GHz  60.8 mW        3.89 W            2.24 mW      144 mW
 ======== ============== ================= ============ ===================
 
 Each figure holds the SRAM planning figure, 3 mW a SRAM at 1.0 GHz and 3.6
 mW at 1.2 GHz, so the SRAM part is an estimate. The 1.2 GHz grade has three
-times the SLVT share of the 1.0 GHz grade (11.2% against 3.6% of the cells),
-which sets most of its extra leakage. The sign-off holds the 1.2 GHz grade
+and a half times the SLVT share of the 1.0 GHz grade (12.5% against 3.6% of
+the cells), which sets most of its extra leakage. The 1.2 GHz figures come
+from its layout of commit 854eefd (run 36). The sign-off holds the 1.2 GHz grade
 to 62.3 mW a copy, its predicted 61.06 mW with 2%.
 
 13.2 Clocks and port budgets
@@ -683,58 +683,60 @@ The sign-off's check of the constraints cannot read the point and bucket
 budgets from the 1.2 GHz grade's limits (section 8), so make port-budgets
 holds every pt_* and bk_* delay of the written constraints of that grade to
 417 ps and 375 ps. The mean arrival of clk at SS is 254.9 ps in the 1.0
-GHz grade and 253.6 ps in the 1.2 GHz grade, both within 10 ps of release
-1.1's 250.9 ps, so the chip's tree serves both. A second build of the 1.2
-GHz grade came out at 260.7 ps in the sign-off's clocks check (run 31), so
-a rebuild of that grade can move its arrival by 7 ps, to the band's edge.
+GHz grade and 246.8 ps in the 1.2 GHz grade (run 36), both within 10 ps of
+release 1.1's 250.9 ps, so the chip's tree serves both. Both grades now
+copy clock gates beside their registers. A second build of the 1.2 GHz
+grade, at another placement density, came out at 251.1 ps in the
+sign-off's clocks check (run 36), so a rebuild moves its arrival by about
+4 ps, inside the band.
 
 .. Printed by scripts/integration_tables.py (clock arrival)
 
 The mean arrival of each clock at the registers, counted from its clock pin,
 is given in the following table from the whole sign-off run of the 1.2 GHz
-grade of release 1.4 (run 31).
+grade of release 1.4 (run 36).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      254 ps 158 ps
-ring_clk 125 ps 80 ps
+clk      247 ps 153 ps
+ring_clk 109 ps 67 ps
 ======== ====== ======
 
 13.3 Static drop
 ----------------
 
-The static drop of the 1.2 GHz grade is 0.62% on VDD and 0.67% on VSS at
-its workload power, at a clock leaf buffer on VSS. The grade was planned
-to hold 0.75% a rail, the drop predicted from its first trial with 2%, and
-holds it with M6 straps twice as dense as the 1.0 GHz grade's (2.7 um in
-place of 5.4 um), inside the same abstract and with the same M9 pins and
-strap centres of section 5. The chip may count on 0.75% a rail for the 1.2
-GHz variant, which leaves it 2.25% of the 3%, against 2.10% under the 1.0
-GHz variant (0.90% held). A second build of the grade dropped 0.74% at a
-clock leaf buffer beside a clock gate (run 31), so the share has little
-margin for a rebuild. The power figures of this grade's sign-off run are
+The static drop of the 1.2 GHz grade is 0.53% on VDD and 0.46% on VSS at
+its workload power (run 36), at clock buffers of the tree on both rails.
+The grade was planned to hold 0.75% a rail, the drop predicted from its
+first trial with 2%, and holds it with M5 and M6 straps twice as dense as
+the 1.0 GHz grade's (2.7 um in place of 5.4 um), inside the same abstract
+and with the same M9 pins and strap centres of section 5. The chip may
+count on 0.75% a rail for the 1.2 GHz variant, which leaves it 2.25% of
+the 3%, against 2.10% under the 1.0 GHz variant (0.90% held). A second
+build of the grade dropped 0.51% (run 36), so the share keeps its margin
+for a rebuild. The power figures of this grade's sign-off run are
 given in the following table.
 
 .. Printed by scripts/integration_tables.py (power)
 
 The power figures of the whole sign-off run of the 1.2 GHz grade of release
-1.4 (run 31) are given in the following table, at SS in mode func with the
+1.4 (run 36) are given in the following table, at SS in mode func with the
 activity of the workload run of the testbench.
 
 ============================== =============== ==================================
 Figure                         Value           Note
 ============================== =============== ==================================
-Workload power, total          61.2 mW         3.92 W for 64 copies
-Workload power, standard cells 27.2 mW
+Workload power, total          60.8 mW         3.89 W for 64 copies
+Workload power, standard cells 26.9 mW
 Workload power, SRAMs          34.0 mW         9 SRAMs, the four rows below
 SRAMs, planning figure         32.4 mW         3.6 mW each
 SRAMs, clock pins              0.42 mW         typical view, internal power
 SRAMs, output nets             0.01 mW         switching power of the read data
 SRAMs, leakage                 1.16 mW         typical view
-Leakage, total                 2.11 mW         included in the workload power
-Static IR drop, VDD            0.62% (3.93 mV) 21% of 3%, leaving 2.38% (15.0 mV)
-Static IR drop, VSS            0.67% (4.24 mV) 22% of 3%, leaving 2.33% (14.7 mV)
+Leakage, total                 2.24 mW         included in the workload power
+Static IR drop, VDD            0.53% (3.32 mV) 18% of 3%, leaving 2.47% (15.6 mV)
+Static IR drop, VSS            0.46% (2.88 mV) 15% of 3%, leaving 2.54% (16.0 mV)
 ============================== =============== ==================================
 
 13.4 Scan chains
@@ -742,14 +744,14 @@ Static IR drop, VSS            0.67% (4.24 mV) 22% of 3%, leaving 2.33% (14.7 mV
 
 The chains of the 1.2 GHz grade have the lengths of the 1.0 GHz grade's,
 but were stitched by location in its own layout, so the flops at their ends
-and their order differ (chain 0, for example, starts at the ring node's
-acknowledge register), as the following table shows. Patterns must be
+and their order differ (chain 0, for example, starts at an entry register
+of the filter's slot 2). Patterns must be
 generated for each grade's netlist.
 
 .. Printed by scripts/integration_tables.py (scan chains)
 
 The scan chains of the layout of the 1.2 GHz grade of release 1.4 (commit
-8257dc4, run 31) are given in the following table, traced from scan_in to
+854eefd, run 36) are given in the following table, traced from scan_in to
 scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
@@ -770,15 +772,15 @@ Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 
 GRADE=1200 make handoff writes the views of section 7 for the 1.2 GHz grade
 into build/handoff_1200. make handoff-check passed on the LEF, the netlist,
-the SDC and the Liberty views at SS and FF (run 33). At FF the late
-clock-to-output rise of pt_ready is 285.5 ps in the model and 285.1 ps in
-flat timing, with the derate. Its latest path starts at the point port's
-ready register; a path from the compute reset synchronizer arrives 4 ps
-earlier but has less slack inside the block, since the port budgets stand
-against a register's clock pin and reconvergence credit differs between
-the two launches. The model gives the latest arrival, as a top needs.
+the SDC and the Liberty views at SS and FF of the layout of commit 854eefd
+(run 36). At FF the late clock-to-output of pt_ready is 284.4 ps in the
+model and 284.1 ps in flat timing, with the derate. The check compares each
+arc of the model with the latest arrival in flat timing, not with the path
+of least slack, since the port budgets stand against a register's clock
+pin and reconvergence credit differs between launches (run 33). The model
+gives the latest arrival, as a top needs.
 
-The 1.2 GHz grade is not signed off. Its level ends SIGNOFF OPEN (run 31).
+The 1.2 GHz grade is not signed off. Its level ends SIGNOFF OPEN (run 36).
 The open items are the port budget items of the constraints check, the two
 locked bench runs whose LIMIT race sweep is set for a 10:1 clock ratio, and
 the netlist simulations, coverage and mutant draws that those runs stop.

@@ -290,8 +290,9 @@ M9, with supply pins on M9 straps that run the full height. M7 carries
 straps of 0.544 um at the mesh pitch of 21.6 um as well, because M6 and M8
 run in the same direction and the mesh could not otherwise reach the lower
 straps. Every SRAM's M4 supply pins are crossed by M5 straps. Signals route
-on M1 to M7. The 1.2 GHz grade of release 1.4 has its M6 straps at half the
-pitch, 2.7 um (section 16.3); the abstract and the M9 pins are the same.
+on M1 to M7. The 1.2 GHz grade of release 1.4 has its M5 and M6 straps at
+half the pitch, 2.7 um (section 16.3); the abstract and the M9 pins are the
+same.
 
 9 Timing budgets
 ================
@@ -581,8 +582,8 @@ pairs with 9.6 Gb/s HBM3E, whose one-eighth rate is 1.2 GHz. Both grades are
 built from one RTL and one set of scripts and drop into the same column
 slot: function, memories, pins, outline, floorplan and grid are those of
 release 1.3, and the ring and scan clocks stay at 100 MHz. Only inside the
-grid does the 1.2 GHz grade differ, with M6 straps twice as dense (section
-16.3).
+grid does the 1.2 GHz grade differ, with M5 and M6 straps twice as dense
+(section 16.3).
 
 16.1 Grades
 -----------
@@ -604,6 +605,7 @@ Other clk ports     500 ps                      417 ps
 Functional SDC      constraints/func.sdc        constraints/func_1200.sdc
 Build folders       build/flow, checks, handoff build/flow_1200, checks_1200,
                                                 handoff_1200
+M5 strap pitch      5.4 um                      2.7 um
 M6 strap pitch      5.4 um                      2.7 um
 =================== =========================== ===============================
 
@@ -611,9 +613,12 @@ Both functional files set these figures and read the shared port
 constraints (constraints/func_ports.sdc). The shift mode is common to both.
 The repair margins and the threshold-voltage mix of the flow are the same
 for both grades, since the 1.2 GHz grade closed with them at 11.5% SLVT
-(run 29) and 11.2% (run 31). The clock tree differs: the 1.2 GHz grade is built without
-copies of clock gates, with which the tree builder also copied the root
-buffer and put the mean clk arrival 5 ps over its band (run 28). The 1.2
+(run 29), 11.2% (run 31) and 12.5% (run 36). Both grades build their
+clock trees with copies of clock gates. The 1.2 GHz grade was built
+without them from run 29 to run 35, since in run 28 the tree builder had
+also copied the root buffer and put the mean clk arrival 5 ps over its
+band; without them the tree's depth, and with it the arrival, changed with
+the placement by up to 35 ps (run 36). The 1.2
 GHz level's design file differs from design.json only in the clk period, so
 that its bench, netlist simulations, coverage and mutants run at the
 grade's clock ratio.
@@ -698,6 +703,19 @@ arrival at 253.6 ps. A second build at a placement density of 0.605 read
 0.740% and 260.7 ps, inside both goals but near their edges, so the
 run-to-run noise of this grade is larger than the 2% that its goals allow.
 The chip is given 0.75% for the 1.2 GHz variant, as planned. The 1.0 GHz grade keeps its grid and was rebuilt to the same DEF.
+
+Both worst spots of run 31 lay at clock leaf buffers on rail segments
+between two M5 straps (run 35), so the 1.2 GHz grade now has its M5 straps
+at 2.7 um as well (run 36). The router still met the middle channel's
+vertical demand, with no overflow after repair and no detailed-routing
+violation. Denser M5 alone took the drop of two builds to 0.549% and
+0.492%, but their mean clk arrival to 267.5 and 288.3 ps, out of the band:
+without gate copies the tree is one or two levels deeper below the gates
+whose registers lie far apart, and the depth changes with the placement.
+With gate copies as well, the two builds read 0.527% and 0.511% of drop
+and 246.8 and 251.1 ps of arrival, at 60.84 and 61.36 mW. The chip is
+still given 0.75% a rail for the 1.2 GHz variant, which now holds with
+margin for a rebuild.
 
 The two goals of each grade are given in the following table.
 

@@ -18,19 +18,19 @@ bucket_engine,wire_length_um,716296
 bucket_engine_1200,batch_latencies,208.425
 bucket_engine_1200,bench_batch_cycles,41685
 bucket_engine_1200,bench_digit_bits,2
-bucket_engine_1200,cell_area_um2,12170.1
+bucket_engine_1200,cell_area_um2,12366.8
 bucket_engine_1200,core_area_um2,43830.7
 bucket_engine_1200,die_area_um2,46111.5
-bucket_engine_1200,excepted_endpoints,2782
+bucket_engine_1200,excepted_endpoints,2784
 bucket_engine_1200,exceptions,10
-bucket_engine_1200,hold_slack_ns,0.006379
+bucket_engine_1200,hold_slack_ns,0.005853
 bucket_engine_1200,max_delays_ns,10.833
 bucket_engine_1200,period_ns,0.833
-bucket_engine_1200,power_mw,61.2336
-bucket_engine_1200,setup_slack_ns,0.022411
+bucket_engine_1200,power_mw,60.84
+bucket_engine_1200,setup_slack_ns,0.033601
 bucket_engine_1200,synth_cells,74947
-bucket_engine_1200,timed_endpoints,54618
-bucket_engine_1200,wire_length_um,764420
+bucket_engine_1200,timed_endpoints,55936
+bucket_engine_1200,wire_length_um,772720
 bucket_engine_eco1,batch_latencies,208.045
 bucket_engine_eco1,bench_batch_cycles,41609
 bucket_engine_eco1,bench_digit_bits,2
