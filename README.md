@@ -13,7 +13,8 @@ function, pins and outline. Its behaviour at the ports is specified in
 
 <img src="doc/images/bucket_engine_1200.png" alt="Routed layout" width="120">
 
-The picture shows the routed block of the 1.2 GHz grade of release 1.4: bank
+The picture shows the routed block of the 1.2 GHz grade of release 1.4
+(layout of commit 854eefd): bank
 SRAMs on the west edge, the bucket memory on the east edge, the arithmetic
 in the middle channel. The 1.0 GHz grade's is doc/images/bucket_engine.png.
 Both are made by `make picture` (with GRADE=1200 for the second) from the
@@ -24,33 +25,33 @@ final layouts.
 The targets of the specification are set against the measured results of
 both grades of release 1.4 in the following table. The figures come from
 the whole sign-off runs of the 1.0 GHz grade (run 27, level bucket_engine,
-layout of commit 3322a74, run 26) and of the 1.2 GHz grade (run 31, level
-bucket_engine_1200, layout of commit 8257dc4), unless the last column names
+layout of commit 3322a74, run 26) and of the 1.2 GHz grade (run 36, level
+bucket_engine_1200, layout of commit 854eefd), unless the last column names
 another run of [runs/](runs/). The 1.2 GHz grade is not signed off: its
 level has open items from its locked files, each a pending row (see
 Status).
 
 | Target | Specification | 1.0 GHz grade | 1.2 GHz grade | Source |
 |---|---|---|---|---|
-| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (1.2 GHz for the second grade), setup slack >= 0 | +33.7 ps | +22.4 ps | sign-off slack |
-| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | +6.4 ps | sign-off slack |
+| Compute clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz (1.2 GHz for the second grade), setup slack >= 0 | +33.7 ps | +33.6 ps | sign-off slack |
+| Hold at FF, 10 ps uncertainty | >= 0 | +7.4 ps | +5.9 ps | sign-off slack |
 | Ring clock, scan shift | 100 MHz | met | met | sign-off slack |
 | Port budgets, west / east / ring | 50% / 45% of the period, 4 ns | 500 / 450 ps, met | 417 / 375 ps, met by the timing; the sign-off cannot read the budgets (pending), make port-budgets holds them | sign-off sdc, make port-budgets |
-| Stall and digit broadcasts | no exception | none covers them; stall +248.5 ps setup, +95.6 ps hold; broadcasts +156.6 and +49.2 ps | stall +148.4 ps setup, +103.8 ps hold; broadcasts +40.8 and +50.7 ps | make path-classes, runs 26 and 31 |
+| Stall and digit broadcasts | no exception | none covers them; stall +248.5 ps setup, +95.6 ps hold; broadcasts +156.6 and +49.2 ps | stall +161.0 ps setup, +112.0 ps hold; broadcasts +78.2 and +45.4 ps | make path-classes, runs 26 and 36 |
 | Batch of 64 pairs | <= 270 product latencies | 208 (41,609 cycles at d = 2) | 208 (41,685 cycles) | sign-off goals |
 | Product latency | <= 384/d + 8 cycles from the operand read | 384/d + 7 (199 at d = 2) | the same RTL | mont_mul unit bench |
-| Size | about 84,000 cells at d = 2 (ceiling 100,000) | 71,339 synthesized, 82,176 placed | 74,947 synthesized, 86,264 placed | sign-off size, runs 26 and 31 |
+| Size | about 84,000 cells at d = 2 (ceiling 100,000) | 71,339 synthesized, 82,176 placed | 74,947 synthesized, 87,363 placed | sign-off size, runs 26 and 36 |
 | Outline | 4:1, frozen at RTL freeze, die at most 46,112 um2 | core 104.598 x 419.04 um, die 46,112 um2 | the same | sign-off goals |
 | Pins | those of release 1.1 | abstract equal to views/bucket_engine_1.1.lef | the same | sign-off rebuilt |
-| Utilization after routing | | 56.3% of the core | 56.9% of the core | sign-off placement |
-| SLVT share | <= 25% of cells | 3.6% | 11.2% | make measure |
-| Static IR drop, SRAMs at 3 mW (3.6 mW at 1.2 GHz) | <= 3% a rail; 0.90% and 0.75% given to the chip | 0.69% | 0.67%, with M6 straps twice as dense (second build 0.74%) | sign-off ir, goals, run 31 |
-| Power at SS on the workload | predicted 50.43 and 61.06 mW; goals 51.1 and 62.3 mW | 49.49 mW (leakage 1.60 mW) | 61.23 mW (leakage 2.11 mW) | sign-off power, goals |
-| Mean clk arrival at SS | 250.9 ps of release 1.1, within 10 ps | 254.9 ps | 253.6 ps (second build 260.7 ps) | sign-off clocks, goals, run 31 |
+| Utilization after routing | | 56.3% of the core | 57.1% of the core | sign-off placement |
+| SLVT share | <= 25% of cells | 3.6% | 12.5% | make measure |
+| Static IR drop, SRAMs at 3 mW (3.6 mW at 1.2 GHz) | <= 3% a rail; 0.90% and 0.75% given to the chip | 0.69% | 0.53%, with M5 and M6 straps twice as dense (second build 0.51%) | sign-off ir, goals, run 36 |
+| Power at SS on the workload | predicted 50.43 and 61.06 mW; goals 51.1 and 62.3 mW | 49.49 mW (leakage 1.60 mW) | 60.84 mW (leakage 2.24 mW) | sign-off power, goals |
+| Mean clk arrival at SS | 250.9 ps of release 1.1, within 10 ps | 254.9 ps | 246.8 ps (second build 251.1 ps) | sign-off clocks, goals, run 36 |
 | SRAM clock gates | one per SRAM, driving its clock pin alone | 9 SRAMs behind 9 gates | 9 behind 9 | make sram-gates |
 | Routing layers | signals M1 to M7, grid M8 and M9 | no signal above M7 | the same | sign-off routing |
-| Clock skew at port registers, SS | | 6.6 ps | 12.5 ps | sign-off clocks |
-| Hold buffers | | 1,887 | 1,438 | make hold-buffers, runs 26 and 31 |
+| Clock skew at port registers, SS | | 6.6 ps | 8.8 ps | sign-off clocks |
+| Hold buffers | | 1,887 | 1,759 | make hold-buffers, runs 26 and 36 |
 | DRC, LVS | clean | 0 violations, 7 of 7 LVS items | 0 violations, 7 of 7 LVS items | sign-off drc, lvs |
 | Scan | full, eight chains | 12,822 scan flops in 8 chains; shift simulation passes | the same chains by count; passes | make scan-sim |
 | Function at the grade's clock | the locked testbench passes | 12 of 12 runs, netlists too | 10 of 12; limits and infinity fail their own sweep summary at 12:1 (pending), and pass with the sweep scaled | sign-off bench, make test-race-1200 |
@@ -82,7 +83,18 @@ rebuilt both grades to the same DEFs (run 34): `make signoff` passed the
 check, the Liberty views at SS and FF among them, and ended SIGNOFF OPEN on
 its locked rows alone, and `signoff run signoff/bucket_engine.toml
 --release` passed (SIGNOFF PASS, 31 checks). CI passed at that commit in
-15 minutes. Commits after it change only records and the README.
+15 minutes. Commits after it, up to 3261bcc, change only records and the
+README.
+
+Commit 854eefd builds the 1.2 GHz grade again with M5 straps twice as
+dense and with copies of clock gates in its clock tree, as the 1.0 GHz
+grade has (run 36). Its drop fell from 0.672% to 0.527%, and a second
+build read 0.511% where run 31's had read 0.740%; its mean clk arrival is
+246.8 ps (second build 251.1 ps). The whole sign-off of that layout ended
+SIGNOFF OPEN on the locked rows alone, with the goals and every own check
+passed. The 1.0 GHz grade builds to the same DEF as at release 1.4. The
+1.2 GHz grade's hand-off views from this commit on replace those of commit
+104559f, which remain the 1.0 GHz grade's.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
@@ -110,8 +122,8 @@ RTL freeze is declared at commit d26d3bb, with the outline of its first full
 synthesis at 52% starting utilization (core 104.598 x 419.04 um) frozen in
 flow/settings.tcl and held by the locked limits as a goal. Both grades of
 release 1.4 keep that outline, the floorplan, the grid and the pins of
-release 1.0, except that the 1.2 GHz grade has its M6 straps at half the
-pitch inside the same abstract. `make signoff` builds and judges both
+release 1.0, except that the 1.2 GHz grade has its M5 and M6 straps at half
+the pitch inside the same abstract. `make signoff` builds and judges both
 grades, one after the other, and passes a grade only on the sign-off's
 SIGNOFF PASS line and every own check (the command ends with status 0 on
 SIGNOFF OPEN as well, which make signoff took as a pass until run 32);
@@ -135,33 +147,37 @@ Closed:
   ports, and the broadcasts and quotient copies left to the repairs (plan
   section 16.2).
 - Both grades laid out from synthesis in the frozen outline, and a second
-  build of each for the run-to-run noise (runs 26, 29 and 31). The 1.2 GHz
-  grade builds its clock tree without copies of clock gates, which had
-  copied the root buffer and put its mean clk arrival 5 ps over the band
-  (run 28), and has its M6 straps twice as dense, which took its drop from
-  0.776% to 0.672% under its goal of 0.75% (run 31, chosen by make
-  drop-sensitivity).
+  build of each for the run-to-run noise (runs 26, 29, 31 and 36). Both
+  grades copy clock gates beside their registers in the clock tree, and
+  the 1.2 GHz grade has its M5 and M6 straps twice as dense (commit
+  854eefd). Its drop is 0.527% (second build 0.511%) against its goal of
+  0.75%, and its mean clk arrival 246.8 ps (251.1 ps) in the band of 240.9
+  to 260.9 ps (run 36), so a rebuild no longer reaches a goal's edge: the
+  two builds of run 31, without gate copies and with denser M6 alone, had
+  read 0.672% and 0.740% of drop and 253.6 and 260.7 ps, and without gate
+  copies the tree's depth, and with it the arrival, changed with the
+  placement by up to 35 ps.
 - The whole sign-off of the 1.0 GHz grade with the goals on drop, power
   and clock arrival, the rebuilt abstract and 13 faults (SIGNOFF PASS, run
   27), and its fresh-clone rebuilds and release bars (runs 30, 32 and 34); the
-  whole sign-off of the 1.2 GHz grade with its own goals (runs 28, 29 and
-  31) and its fresh-clone rebuilds (runs 32 and 34), where every check that
+  whole sign-off of the 1.2 GHz grade with its own goals (runs 28, 29,
+  31 and 36) and its fresh-clone rebuilds (runs 32 and 34), where every check that
   the project controls passes, the goals on drop, power and clock arrival
   among them.
 - The hand-off views of both grades (make handoff, GRADE=1200 make handoff)
   with their own checks, the Liberty views at SS and FF of both grades
-  among them (run 33), and the integration notes with each
+  among them (runs 33 and 36), and the integration notes with each
   grade's power for 64 copies and the 1.2 GHz grade's budgets, arrival,
   drop share and chains.
 - Releases 1.0 to 1.3, signed off and released at their commits.
 
 Open:
 
-- The 1.2 GHz grade is not signed off (runs 31 and 32). Its locked limits give the point and
+- The 1.2 GHz grade is not signed off (runs 31, 32 and 36). Its locked limits give the point and
   bucket budgets both in ns and as shares of the period, which the sign-off
   command refuses (input_pct "in place of input_ns"), so its sdc check
   judges no port budget of the level. The four items are pending rows
-  whose reasons start with 'tool:', tried again with signoff 1.6d in run 33,
+  whose reasons start with 'tool:', tried again with signoff 1.6d in runs 33 and 36,
   and make port-budgets stands in. The timing checks themselves pass with
   417 and 375 ps in the SDC.
 - The locked runs limits and infinity fail at 0.833 ns on their own sweep
@@ -174,17 +190,6 @@ Open:
   on the same runs and are pending rows too. The 1.0 GHz level draws both
   on the same RTL and bench, and the six faults of the infinity flag fail
   the scaled run at 1.2 GHz.
-- The drop and the mean clk arrival of the 1.2 GHz grade meet their goals
-  (0.672% against 0.75%, 253.6 ps in 240.9 to 260.9 ps), but a second
-  build of the same commit read 0.740% and 260.7 ps (run 31), so the
-  run-to-run noise is more than the 2% that the goals allow and a rebuild
-  can reach either edge. Its worst spots are BUFx12f clock leaf buffers, in
-  the second build one beside a clock gate in the next row. Two trials
-  did not reduce the noise and were not adopted (run 35): padding at the
-  sides of clock cells (0.651% and 0.738%), and a tree without BUFx12f
-  (0.941% and 0.655%, arrival out of its band). Keeping clock gates out of
-  the rows next to leaf buffers, or denser M5 straps, are the measures
-  left.
 - Five mutants survive the sign-off draw, as in every release. Each fails a
   check outside it: the ring unit bench, the bank read check of the
   simulator runs, the inverter's unit bench or the four-state runs (run 06).
