@@ -213,3 +213,34 @@ signoff 1.6d, the version of run 33:
 It refused the locked port limits as before, so the four rows stay
 pending with reasons that start with 'tool:', and make port-budgets stands
 in (132 port directions, none over 417 or 375 ps, on the new layout's SDC).
+
+6 Fresh clones and CI
+=====================
+
+A fresh clone of commit 6a28812 beside the locked limits, with an empty
+build folder, ran
+
+::
+
+   make signoff GRADES=1200 SIGNOFF_JOBS=8
+
+It rebuilt the 1.2 GHz grade to the same DEF (sha256 ed4cab24), and its
+whole sign-off ended as in section 4, now with the record compared:
+
+::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN bucket_engine_1200 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim, sdc; not applicable: frozen, antenna, levels
+
+Every own check of the level passed: handoff-check (Liberty at SS and FF,
+LEF, netlist proof in two steps, scan shift, SDC), measure, path-classes,
+sram-inputs, sram-gates, scan-sim, xcheck, the failing cases of
+checks-bad and handoff-check-bad, port-budgets and its bad case, and
+test-race-1200. make signoff then stopped with "signoff-level:
+bucket_engine_1200 failed: sign-off", since it passes a grade only on
+SIGNOFF PASS. A second fresh clone of the same commit built the 1.0 GHz
+grade (make final gds) to the DEF of release 1.4 (sha256 b388c78f), so its
+sign-off of runs 27 and 34 stands for this commit.
+
+CI (.ci/run with an empty HOME, in a fresh clone of commit 6e5e252) passed
+in 28 minutes, beside the sign-off run above.

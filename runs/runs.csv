@@ -40,3 +40,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 35_clock_cell_padding_trial,9c67f7f,2,trial,87088,,,22.1,0,5.5,0,0,second trial not adopted: clock tree without BUFx12f (BUFx8 and BUFx4f) in the 1.2 GHz grade; drop 0.941% / 0.655% at densities 0.60 / 0.605; arrival 254.5 / 279.1 ps (out of band); skew 41.2 / 49.4 ps; power 61.96 / 61.84 mW
 36_grid_and_tree_1200,3261bcc,2,trial,86564,,,17.5,0,7.1,0,0,trial: 1.2 GHz grade with M5 straps at 2.7 um: drop 0.549% / 0.492% at densities 0.60 / 0.605 but mean clk arrival 267.5 / 288.3 ps (out of band); the tree's depth below spread clock gates flips with the placement; gate copies took the latency spread over three placements from 40 to 8 ps at the tree stage
 36_grid_and_tree_1200,854eefd,2,signoff,87363,12366.8,57.1,33.6,0,5.9,0,0,adopted for the 1.2 GHz grade: M5 straps at 2.7 um and clock gate copies; whole sign-off SIGNOFF OPEN (25 passed) on the locked rows alone with goals: drop 0.527% arrival 246.8 ps power 60.84 mW; second build at 0.605: 0.511% and 251.1 ps; every own check passes; sdc --only again refused by signoff 1.6d
+36_grid_and_tree_1200,6a28812,2,release,87363,12366.8,57.1,33.6,0,5.9,0,0,fresh clone: make signoff GRADES=1200 rebuilt the same DEF; SIGNOFF OPEN (26 passed with record 18/18) on the locked rows alone and every own check passed; the 1.0 GHz grade rebuilt to the DEF of release 1.4 in a second clone; CI passed at 6e5e252 in 28 min

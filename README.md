@@ -94,7 +94,12 @@ build read 0.511% where run 31's had read 0.740%; its mean clk arrival is
 SIGNOFF OPEN on the locked rows alone, with the goals and every own check
 passed. The 1.0 GHz grade builds to the same DEF as at release 1.4. The
 1.2 GHz grade's hand-off views from this commit on replace those of commit
-104559f, which remain the 1.0 GHz grade's.
+104559f, which remain the 1.0 GHz grade's. A fresh clone of commit 6a28812
+rebuilt the 1.2 GHz grade to the same DEF, `make signoff GRADES=1200`
+passed every own check there and ended SIGNOFF OPEN (26 checks passed, the
+record among them) on the locked rows alone, and a second clone rebuilt
+the 1.0 GHz grade to the DEF of release 1.4 (run 36). CI passed at commit
+6e5e252 in 28 minutes. Later commits change only records and the README.
 
 Release 1.3 is commit 6ec3bda, the SRAM clock gates (runs 21 to 24).
 Release 1.2 is commit 3ab6484, the function of release 1.1 held in the RTL
@@ -161,7 +166,7 @@ Closed:
   and clock arrival, the rebuilt abstract and 13 faults (SIGNOFF PASS, run
   27), and its fresh-clone rebuilds and release bars (runs 30, 32 and 34); the
   whole sign-off of the 1.2 GHz grade with its own goals (runs 28, 29,
-  31 and 36) and its fresh-clone rebuilds (runs 32 and 34), where every check that
+  31 and 36) and its fresh-clone rebuilds (runs 32, 34 and 36), where every check that
   the project controls passes, the goals on drop, power and clock arrival
   among them.
 - The hand-off views of both grades (make handoff, GRADE=1200 make handoff)
