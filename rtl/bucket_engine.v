@@ -67,6 +67,7 @@ module bucket_engine (
     wire         record_dropped;
     wire [6:0]   record_bucket;
     wire         mid_record;
+    wire         limit_wait;
     wire [31:0]  drop_count;
 
     wire         fill_block;
@@ -181,6 +182,7 @@ module bucket_engine (
         .record_dropped (record_dropped),
         .record_bucket  (record_bucket),
         .mid_record     (mid_record),
+        .limit_wait     (limit_wait),
         .drop_count     (drop_count)
     );
 
@@ -192,6 +194,7 @@ module bucket_engine (
         .record_dropped     (record_dropped),
         .record_bucket      (record_bucket),
         .mid_record         (mid_record),
+        .limit_wait         (limit_wait),
         .fill_block         (fill_block),
         .close_hold         (close_hold),
         .flush_pending      (flush_pending),

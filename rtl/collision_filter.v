@@ -12,6 +12,7 @@ module collision_filter (
     input  wire        record_dropped,
     input  wire [6:0]  record_bucket,
     input  wire        mid_record,
+    input  wire        limit_wait,
     output wire        fill_block,
     output wire        close_hold,
     output wire        flush_pending,
@@ -226,14 +227,15 @@ module collision_filter (
             limit_pending_valid_q <= 1'b0;
             deferral_count_q <= 32'd0;
         end else begin
-            // A new limit waits for a record boundary, so that the hold of a
-            // last beat and the entry's count use the same value.
+            // A new limit waits while pt_ready is up for a last beat and in
+            // the decision cycle after it, so that the hold of that beat and
+            // the entry's count use the same value.
             if (limit_write)
                 limit_pending_valid_q <= 1'b1;
-            else if (~mid_record)
+            else if (~limit_wait)
                 limit_pending_valid_q <= 1'b0;
 
-            if (limit_pending_valid_q & ~limit_write & ~mid_record)
+            if (limit_pending_valid_q & ~limit_write & ~limit_wait)
                 limit_q <= limit_pending_q;
 
             if (start_batch) begin

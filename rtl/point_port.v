@@ -24,6 +24,7 @@ module point_port (
     output wire         record_dropped,
     output wire [6:0]   record_bucket,
     output wire         mid_record,
+    output wire         limit_wait,
     output wire [31:0]  drop_count
 );
 
@@ -153,6 +154,14 @@ module point_port (
     assign record_dropped = ~in_range | infinity_q;
     assign record_bucket = bucket_q;
     assign mid_record = (count_q != 4'd0) | last_settle;
+
+    // A new limit must not land between the cycle that raises pt_ready for a
+    // last beat and the filter's decision on that record, or the hold and the
+    // entry would use different limits. It may land while a last beat is held.
+    wire last_rising = ready_next & (count_next == LAST_BEAT);
+    wire last_offered = ready_q & (count_q == LAST_BEAT);
+
+    assign limit_wait = last_rising | last_offered | last_settle;
 
     always @(posedge clk) begin
         if (rst)

@@ -172,3 +172,14 @@ says    = "BENCH FAIL"
 patch   = "tests/faults/inverter_copy_x1_odd_stuck.patch"
 command = "make test-unit-inverter_copies"
 says    = "BENCH FAIL"
+
+# =============================================================================
+# Faults of the LIMIT timing
+# =============================================================================
+# Release 1.4 held a new LIMIT until the end of the record, so a last beat
+# held at the old limit waited for the computing batch. The directed bench
+# of that case must fail with that behaviour restored.
+[[fault]]
+patch   = "tests/faults/limit_waits_for_record.patch"
+command = "make test-unit-limit_hold"
+says    = "BENCH FAIL"

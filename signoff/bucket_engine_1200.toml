@@ -76,9 +76,9 @@ reason = "snapshot buffers written only while the ring side selects the other on
 # LIMIT races at the grade's clock ratio
 # =============================================================================
 # The locked runs limits and infinity sweep a point's start in clk cycles
-# against a LIMIT write timed in ring cycles, so that the sweep straddles the
-# write only at a 10:1 ratio. These runs repeat both with the sweep scaled to
-# 12:1 and must reach both sides.
+# against a LIMIT write timed in ring cycles, with steps set for a 10:1
+# ratio. These runs repeat both with the sweep scaled to 12:1, and must also
+# reach both sides of the last beat.
 [[extra_bench]]
 top      = "bucket_engine_tb"
 files    = ["tb/bucket_engine_tb.sv"]
@@ -119,38 +119,30 @@ max    = 0.2609
 # Faults of the infinity flag
 # =============================================================================
 # The sign-off draw of mutants takes none in the flag logic, so these are
-# planted by hand. The locked infinity run fails its own sweep summary at
-# this grade's clock, so each fault must fail the same run with the sweep
-# scaled to 12:1.
+# planted by hand. Each must fail the infinity run.
 [[fault]]
-patch   = "tests/faults/infinity_stuck_at_0.patch"
-command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
-says    = "FAIL infinity_1200"
+patch = "tests/faults/infinity_stuck_at_0.patch"
+fails = "bench:run/test=infinity"
 
 [[fault]]
-patch   = "tests/faults/infinity_stuck_at_1.patch"
-command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
-says    = "FAIL infinity_1200"
+patch = "tests/faults/infinity_stuck_at_1.patch"
+fails = "bench:run/test=infinity"
 
 [[fault]]
-patch   = "tests/faults/infinity_other_bit.patch"
-command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
-says    = "FAIL infinity_1200"
+patch = "tests/faults/infinity_other_bit.patch"
+fails = "bench:run/test=infinity"
 
 [[fault]]
-patch   = "tests/faults/infinity_inverted.patch"
-command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
-says    = "FAIL infinity_1200"
+patch = "tests/faults/infinity_inverted.patch"
+fails = "bench:run/test=infinity"
 
 [[fault]]
-patch   = "tests/faults/drop_without_flag.patch"
-command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
-says    = "FAIL infinity_1200"
+patch = "tests/faults/drop_without_flag.patch"
+fails = "bench:run/test=infinity"
 
 [[fault]]
-patch   = "tests/faults/drops_enable_without_flag.patch"
-command = "make test-race-1200 RACE_1200_RUNS=infinity_1200"
-says    = "FAIL infinity_1200"
+patch = "tests/faults/drops_enable_without_flag.patch"
+fails = "bench:run/test=infinity"
 
 # =============================================================================
 # Faults of the SRAM clock gates
@@ -195,4 +187,15 @@ says    = "BENCH FAIL"
 [[fault]]
 patch   = "tests/faults/inverter_copy_x1_odd_stuck.patch"
 command = "make test-unit-inverter_copies"
+says    = "BENCH FAIL"
+
+# =============================================================================
+# Faults of the LIMIT timing
+# =============================================================================
+# Release 1.4 held a new LIMIT until the end of the record, so a last beat
+# held at the old limit waited for the computing batch. The directed bench
+# of that case must fail with that behaviour restored.
+[[fault]]
+patch   = "tests/faults/limit_waits_for_record.patch"
+command = "make test-unit-limit_hold"
 says    = "BENCH FAIL"
