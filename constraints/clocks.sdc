@@ -29,16 +29,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------
-# Asynchronous resets
-# -----------------------------------------------------------------------------
-# rst_n and ring_rst_n change at any time and, outside test mode, reach only
-# the reset synchronizer of their own domain. One compute period bounds the
-# wire to it, and no hold check applies to an asynchronous input.
-set reset_ports [get_ports {rst_n ring_rst_n}]
-set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
-
-# -----------------------------------------------------------------------------
 # Crossings between clk and ring_clk
 # -----------------------------------------------------------------------------
 # Ring commands cross into clk as a request through a two-flop synchronizer

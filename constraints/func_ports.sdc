@@ -15,6 +15,17 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
+# Asynchronous resets
+# -----------------------------------------------------------------------------
+# rst_n and ring_rst_n change at any time and, outside test mode, reach only
+# the reset synchronizer of their own domain. One compute period bounds the
+# wire to it, and no hold check applies to an asynchronous input. In shift
+# mode the pins bypass the synchronizers and keep their hold checks.
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl

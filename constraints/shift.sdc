@@ -9,10 +9,11 @@ source [file join [file dirname [info script]] clocks.sdc]
 # -----------------------------------------------------------------------------
 # Test controls
 # -----------------------------------------------------------------------------
-# The tester holds both high for the whole shift, which opens every clock gate
-# and bypasses the reset synchronizers.
+# The tester holds test_mode high for the whole test, which bypasses the reset
+# synchronizers, so rst_n and ring_rst_n act on the registers of their clocks
+# directly. scan_en is left free, so that its paths to the scan flops and to
+# the clock gates' test enables are timed for the shift and capture edges.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # -----------------------------------------------------------------------------
 # Port budgets
@@ -38,3 +39,9 @@ set_input_delay  {*}$ring -min 0    $ring_inputs
 set_input_delay  {*}$ring -max 4000 $ring_inputs
 set_output_delay {*}$ring -min 0    $ring_outputs
 set_output_delay {*}$ring -max 4000 $ring_outputs
+
+# Scan enable, which reaches the registers of both clocks
+set_input_delay  {*}$compute -min 0    [get_ports scan_en]
+set_input_delay  {*}$compute -max 4000 [get_ports scan_en]
+set_input_delay  {*}$ring -min 0    -add_delay [get_ports scan_en]
+set_input_delay  {*}$ring -max 4000 -add_delay [get_ports scan_en]

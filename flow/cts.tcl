@@ -158,6 +158,7 @@ dict for {name gate_entry} $sram_gates {
 set ::clock_tree_built 1
 read_sdc $sdc_file
 unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -153,10 +153,11 @@ proc route_in_detail {} {
 # -----------------------------------------------------------------------------
 # Timing on extracted wires
 # -----------------------------------------------------------------------------
-# Shift mode needs no pass of its own. open.tcl leaves scan_en free, so the
-# shift paths between scan flops are timed here for hold, on the same tree
-# and with the same uncertainty. Shift setup runs at 100 MHz, a tenth of
-# the functional clock.
+# Shift mode needs no pass of its own. open.tcl leaves scan_en free and keeps
+# the hold of the reset pins into their synchronizers, so the shift paths
+# between scan flops and those pins are timed here for hold, on the same tree
+# and with the same uncertainty. Shift setup runs at 100 MHz, a tenth of the
+# functional clock.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 source flow/report.tcl
 

@@ -40,10 +40,15 @@ read_sdc $sdc_file
 # The functional SDC holds scan_en low. Here it is left free, so that the shift
 # paths between scan flops get hold repair along with the functional ones.
 # Its own setup paths are cut: at 1 GHz they miss by about 100 ps at the clock
-# gates' SE pins, which sign-off times only in shift mode at 100 MHz, and the
-# repair then stalls on them.
+# gates' SE pins, which are timed in shift mode at 100 MHz, and the repair
+# then stalls on them.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+
+# In shift mode the reset pins reach the first flops of their synchronizers as
+# timed inputs, with hold checked, while the functional SDC cuts their hold.
+# The cut is lifted here, so that hold repair covers those paths too.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
 
 source $platform/setRC.tcl
 
