@@ -116,7 +116,8 @@ repository at release 1.3.
        window's sum, and a steady source keeps the flush from ending.
      - high
      - pt_ready falls at the next record boundary after the flush arrives
-       and stays low until the last bucket beat. STATUS shows flush busy.
+       and stays low until the scan of all 128 buckets has ended and the
+       last bucket beat has been taken. STATUS shows flush busy.
      - Bench run flush, with window 2's first point sent at once after the
        FLUSH is answered. Message Murphi model.
    * - SR-2

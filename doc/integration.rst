@@ -148,12 +148,15 @@ Scan, compute    scan_in[6:0]                    scan_out[6:0]                 c
 Scan, ring       scan_in[7]                      scan_out[7]                   ring_clk  500 ps    4 ns
 ================ =============================== ============================= ========= ========= ==========
 
-test_mode and scan_en are held by case analysis in both modes (see Scan and
-test) and are not timed as data. The figures of column func are those of
-the 1.0 GHz grade; section 13.2 gives the 1.2 GHz grade's. The reset pins
-may change at any time.
-Outside test mode each reaches only the synchronizer of its clock, over a
-wire bounded to one compute period.
+test_mode is held by case analysis in both modes (see Scan and test) and is
+not timed as data. scan_en is held at 0 in mode func and timed in mode shift
+as an input of both clocks, with 4 ns of the period outside the block. The
+figures of column func are those of the 1.0 GHz grade; section 13.2 gives
+the 1.2 GHz grade's. In operation the reset pins may change at any time.
+Each then reaches only the synchronizer of its clock, over a wire bounded to
+one compute period. In mode shift they reach the registers of their clock
+through the bypass and are timed for setup and hold like the other
+inputs.
 
 The Liberty views hold the arcs from the clock pins with the clock insertion
 delay of the block included, so chip timing uses them directly. The ring
@@ -335,16 +338,19 @@ static, and in shift both clocks run at 100 MHz.
 Signal     Operation   Shift Effect at 1
 ========== =========== ===== =====================================================
 test_mode  0           1     bypasses both reset synchronizers, so that rst_n and
-                             ring_rst_n act at the next edge of their clocks
+                             ring_rst_n reach the registers of their clocks
+                             directly, and rst_n gates pt_ready and bk_valid
+                             between clock edges
 scan_en    0           1     selects SI at all scan flops and holds all clock
                              gates open
 ========== =========== ===== =====================================================
 
-The specification and the constraints define no capture mode. With test_mode
-at 1 and scan_en at 0, a capture at up to 100 MHz would have its data paths
-covered by the func timing at the grade's clock and its reset bypass by the
-shift timing. This follows from the constraints and was not checked by a
-separate run. A capture at the functional clock is not timed.
+The specification and the constraints define no capture mode of its own.
+Mode shift leaves scan_en free, so it times the scan enable's paths to the
+scan flops and to the clock gates' test enables, the shift paths and the
+functional paths at 100 MHz with test_mode at 1, and with them the reset
+bypass for setup and hold. A capture at up to 100 MHz is therefore covered by
+mode shift. A capture at the functional clock is not timed.
 
 7 Hand-off views
 ================

@@ -76,10 +76,10 @@ is undefined while scan_en is 0.
 -------------
 
 A beat moves in every rising edge of clk at which pt_valid and pt_ready are
-both 1. The source may raise pt_valid at any time and must hold pt_data
-while pt_valid is 1 and pt_ready is 0. The engine may lower pt_ready before
-any beat, inside a record too. pt_ready does not depend combinationally on
-pt_valid.
+both 1. The source may raise pt_valid at any time and must hold pt_data while
+pt_valid is 1 and pt_ready is 0. It may also lower pt_valid again before its
+beat has moved. The engine may lower pt_ready before any beat, inside a record
+too. pt_ready does not depend combinationally on pt_valid.
 
 3.2 Point record
 ----------------
@@ -102,10 +102,11 @@ pt_ready, and is then discarded. It changes no bucket, batch, deferral or
 counter and takes no decision of the collision filter. It is not counted in
 DROPS, even when its x or y is not below p.
 
-A record with the flag clear whose x or y is not below p is dropped after
-its last beat and counted in DROPS. No reduced result could be formed from
-it. Apart from the hold of its last beat (section 3.3), a dropped record or
-a record at infinity leaves no other trace.
+Coordinates below p are not checked against the curve equation, and every pair
+is added by the affine formulas. A record with the flag clear whose x or y is
+not below p is dropped after its last beat and counted in DROPS. No reduced
+result could be formed from it. Apart from the hold of its last beat (section
+3.3), a dropped record or a record at infinity leaves no other trace.
 
 Release 1.0 has no infinity flag. It ignores bits 63:7 of beat 0, so a
 record with bit 7 set is added into its bucket as an ordinary point (x, y).
@@ -124,11 +125,16 @@ pt_ready is 0 in the following cases, and 1 otherwise.
   is still computing or copying its deferred entries. The last beat is taken
   once that bank has finished, so that a batch always starts computing at the
   last beat of its last point.
-* Deferred entries of the batch that has just closed are being copied into the
-  open bank. They pass the collision filter ahead of new points.
+* A batch is starting. At every batch start the entries of the starting
+  batch are scanned, two clk cycles for each entry and four more for each
+  deferred one, and the deferred entries are copied into the open bank,
+  where they pass the collision filter ahead of new points. The scan runs
+  also when no entry is deferred. For a batch of n entries, k of them
+  deferred, that closes on a point and starts at once, pt_ready is 0 until
+  5 + 2n + 4k clk cycles after the point's last beat.
 * A flush is pending. pt_ready falls at the next record boundary after the
-  flush command reaches the compute logic and stays 0 until the last bucket
-  beat of the flush has been taken (section 6).
+  flush command reaches the compute logic and stays 0 until the scan of all
+  128 buckets has ended and the last bucket beat has been taken (section 6).
 * The fill path is still writing the previous point into its memories. This
   lasts at most four cycles after a last beat.
 
@@ -213,12 +219,18 @@ cycle.
 A closed batch starts computing only when the other bank has finished
 computing and copying. The limit in force for a batch is the value of LIMIT
 when the batch takes its first entry, so that a write of LIMIT takes effect
-from the next batch that starts filling. The hold of a last beat is decided
-with the same value that the point's entry will be counted against. At the start of the computation the batch's deferred entries are
-copied into the other bank, which becomes the open bank, and they pass the
-filter again in their order of arrival, ahead of new points. A batch does not
-close while the copy runs. When the copy ends the close conditions are
-checked once. If the copy itself closes the batch, no bank is open, and
+from the next batch that starts filling. A LIMIT write reaches the compute
+logic while its crossing is busy (section 7.2) and takes effect there within
+two clk cycles, also in mid-record and while a last beat is held. It waits
+only in the clk cycle before pt_ready rises for a last beat, while pt_ready
+stays 1 for that beat, and in the cycle after the beat is taken. The hold of a
+last beat is therefore decided with the same value that the record's entry
+will be counted against, and a last beat held at the old limit is decided
+again from the new one. At the start of the computation the batch's deferred
+entries are copied into the other bank, which becomes the open bank, and they
+pass the filter again in their order of arrival, ahead of new points. A batch
+does not close while the copy runs. When the copy ends the close conditions
+are checked once. If the copy itself closes the batch, no bank is open, and
 pt_ready stays 0 until the computing batch has completed and the closed batch
 has started with its own copy.
 
@@ -237,10 +249,12 @@ about 49 pairs on average at the limit of 64.
 A batch runs a forward pass of prefix products over the x-differences of its
 pairs (x2 - x1, the new point minus the bucket's sum), one shared inversion,
 and a backward pass that recovers each inverse. It then forms lambda, x3 and
-y3 for each pair and writes the sums back into the bucket memory. A batch of
-64 pairs finishes within 270 product latencies (384/d + 8 cycles each, d the
-multiplier digit width) of the last beat of its last point. The batch is
-then complete and BATCHES is incremented. Every batch that closed with an
+y3 for each pair and writes the sums back into the bucket memory. Every
+batch, also one of 64 pairs, finishes within 270 product latencies (384/d +
+8 cycles each, d the multiplier digit width) of its start, which for a batch
+that closes on a point is the last beat of that point. The cycles in which
+bk_ready holds a bucket beat are added to this bound. The batch is then
+complete and BATCHES is incremented. Every batch that closed with an
 entry counts, even if all its pairs became stores or exceptions.
 
 5.4 Exceptions
@@ -273,10 +287,19 @@ Exception records against a flush stream      A flush streams only after every b
                                               completed, so exception records come first.
 Flush written mid-record                      The record completes and is entered. pt_ready
                                               then stays low until the flush has ended.
+Flush reaching the compute logic as beat 0    If beat 0 is taken in the first clk cycle after
+of a record is taken                          the flush reaches the compute logic, the open
+                                              batch closes without that record. The record
+                                              waits with pt_ready low through that batch's
+                                              start and copy, then completes and joins the
+                                              next batch of the same flush.
 Flush written mid-batch                       Every batch, deferred entries included, runs to
                                               completion, and then the buckets stream out.
 LIMIT written mid-batch                       No batch that holds an entry changes. The new
                                               limit applies from the next batch to fill.
+LIMIT written mid-record                      The record's entry and the hold of its last beat
+                                              both use the new limit when it has taken effect
+                                              before the last beat is offered (section 5.2).
 Compute reset mid-record or mid-batch         Everything in the compute logic is lost
                                               (section 8). The record is not entered.
 Point at infinity into a bucket with an entry Discarded, not deferred. DEFERRALS does not
@@ -302,11 +325,14 @@ Two ring commands in successive ring cycles   The second is refused as busy whil
 
 A flush drains every batch and then streams every stored bucket out, in
 ascending bucket index, as records of kind 0, and leaves every bucket empty.
-Buckets that are empty send nothing. pt_ready is 0 from the record boundary
-after the command arrives until the last beat of the stream has been taken.
-STATUS bit 1 is set from the accepted FLUSH write until the stream has ended,
-and the source starts the next window once it has read it clear. A flush with
-nothing stored ends without output.
+Buckets that are empty send nothing, but the scan spends one clk cycle on
+each of them, so the flush ends only when the scan has passed all 128
+buckets. pt_ready is 0 from the record boundary after the command arrives
+until the scan has ended and the last bucket beat has been taken. STATUS bit
+1 is set from the accepted FLUSH write until then, and the source starts the
+next window once it has read it clear. A flush with nothing stored ends
+without output. A compute reset cancels the flush and clears bit 1. After a
+ring reset alone the bit again shows whether a flush runs.
 
 7 Register ring
 ===============
@@ -343,15 +369,17 @@ Status  Name               Meaning
 1       refused, reset     the compute logic is in reset (compute registers)
 2       refused, busy      an earlier command is still crossing, or a flush
                            is already running (FLUSH); send it again later
-3       refused, invalid   unknown address, read-only register, or a value
-                           out of range
+3       refused, invalid   unknown address, a write to a read-only
+                           register, a read of FLUSH, or a value out of
+                           range
 ======= ================== ===============================================
 
 A write response returns the written data. A refused response returns data 0.
 When several refusals apply, an unknown address or wrong access (3) comes
 first, then the compute reset (1), then a value out of range (3), then busy
 (2). A LIMIT write is in range when its whole 16-bit data field is 1 to 64.
-A FLUSH write with bit 0 clear is done and has no effect.
+A FLUSH write with bit 0 clear is done and has no effect, even while a
+command crosses or a flush runs.
 
 7.2 Registers
 -------------
@@ -386,9 +414,12 @@ same snapshot into a holding register, which any high half read returns. Read
 the low half first. A read of LIMIT returns the value that will apply to the
 next batch to fill, taken from the snapshot, so a read in the first six
 ring cycles after a write may return the old value. A write to LIMIT or FLUSH
-crosses into the compute clock by a request and acknowledge handshake that
-stays busy for about six ring cycles, during which further LIMIT and FLUSH
-writes are refused as busy. Counters wrap at 2^32. A record at infinity
+crosses into the compute clock by a request and acknowledge handshake. After
+an accepted write the crossing is busy for the next five ring cycles, or up
+to seven when synchronizers resolve late (section 8). In these cycles
+STATUS bit 2 reads 1, and LIMIT writes and FLUSH writes with bit 0 set are
+refused as busy. DROPS and DEFERRALS count a record at the clk edge after
+the one that takes its last beat. Counters wrap at 2^32. A record at infinity
 changes none of the four counters (section 3.2), and DROPS does not count it
 even when its x or y is not below p.
 
@@ -400,7 +431,10 @@ two-flop synchronizer, so that no output changes between clock edges. A pin
 edge that meets the first flop within its setup and hold window can resolve
 one clock edge later, which adds one cycle to the delays below. During that
 cycle the logic behind the ports is not yet in reset after a fall, or still in
-reset after a rise. In test mode the synchronizers are bypassed.
+reset after a rise. In test mode the synchronizers are bypassed. rst_n then
+reaches the port gating directly, so pt_ready and bk_valid fall as soon as
+rst_n falls, between clk edges. ring_out_valid is registered and changes
+only at ring_clk edges.
 
 8.1 Compute reset
 -----------------
@@ -416,20 +450,22 @@ the reset is beat 0 of a new record. pt_ready rises one clk cycle after the
 reset ends, so a waiting beat is taken at the fourth or fifth rising edge of
 clk after rst_n rises. The ring node sees the reset through a synchronizer in
 ring_clk, so from at most three ring cycles after the reset takes effect until
-it is seen to end, it refuses the compute registers (status 1) and STATUS bit
-0 reads 1. A command answered done in the ring cycles before the reset is seen
-can still be cancelled by it. The ring keeps running, and the counter holding
-register is cleared.
+at most three ring cycles after it ends, it refuses the compute registers
+(status 1) and STATUS bit 0 reads 1. A command answered done in the ring
+cycles before the reset is seen can still be cancelled by it. The ring keeps
+running, and the counter holding register is cleared.
 
 8.2 Ring reset
 --------------
 
-ring_rst_n must stay low for at least 4 ring_clk cycles with ring_clk
-running. The reset takes effect two or three ring_clk cycles after ring_rst_n
-falls (so the words of those cycles still pass) and ends two or three ring_clk
-cycles after it rises. While it is in effect, ring_out_valid is 0 and words
-that arrive are lost. The compute logic is not affected. A command whose response had already
-left is carried out once. The counter holding register is cleared.
+ring_rst_n must stay low for at least 4 ring_clk cycles with ring_clk running.
+The words that arrive at the first two ring_clk edges after ring_rst_n falls
+still pass, and from the third edge on they are lost. After ring_rst_n rises,
+the words of the first two edges are lost, and from the third edge on they
+pass. A late synchronizer adds one edge to each. While the reset is in effect,
+ring_out_valid is 0. The compute logic is not affected. A command whose
+response had already left is carried out once. The counter holding register is
+cleared.
 
 8.3 Both resets
 ---------------
@@ -466,4 +502,12 @@ Release Change
         the ports are those of release 1.3 in both grades. Both layouts, their
         timing and parasitic views and their scan chains are new (integration
         notes, section 13).
+1.5     a LIMIT write that reaches the compute logic in mid-record takes
+        effect there at once, also while a last beat is held (section 5.2).
+        Release 1.4 held it until the record had been decided, so such a
+        last beat waited for the computing batch. Sections 3, 5 to 8 state
+        the flush end, the batch start scan, the crossing, reset and
+        counter timing more exactly, with no other change of function. Both
+        layouts, their views and their scan chains are new (integration
+        notes, section 14).
 ======= ======================================================================

@@ -218,7 +218,9 @@ asynchronous clear, and bypassed in test mode. All other flops use a
 synchronous reset from it, because the ASAP7 scan flops have no asynchronous
 reset. Assertion is synchronized too, so that pt_ready, bk_valid and the ring
 outputs, which the synchronized reset gates directly, change only at clock
-edges and never reach a running neighbour inside its setup window.
+edges and never reach a running neighbour inside its setup window. In test
+mode rst_n reaches the gating of pt_ready and bk_valid directly, between
+clock edges, while ring_out_valid stays registered.
 
 The minimum reset lengths follow from what each reset must clear, as the
 following table shows. A synchronizer can resolve either pin edge one cycle
@@ -242,8 +244,10 @@ ring_rst_n   4 ring_clk             2 synchronizer cycles, 1 cycle of reset, 1 f
 ---------
 
 In mode func both clocks run at their periods and test_mode and scan_en are
-0. In mode shift both clocks run at 100 MHz, scan_en and test_mode are 1,
-clock gates pass the clock, and the reset synchronizers are bypassed. The
+0. In mode shift both clocks run at 100 MHz, test_mode is 1 and the reset
+synchronizers are bypassed. scan_en is an input timed on both clocks there,
+which the tester holds at 1 to shift, so that the clock gates pass the
+clock, and lowers for a capture. The
 SRAM clock gates are open in shift too, so each SRAM is clocked in every
 shift cycle and writes wherever its shifting inputs select a write. In
 capture they follow the functional enables. Scan is
