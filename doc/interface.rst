@@ -222,8 +222,9 @@ when the batch takes its first entry, so that a write of LIMIT takes effect
 from the next batch that starts filling. A LIMIT write reaches the compute
 logic while its crossing is busy (section 7.2) and takes effect there within
 two clk cycles, also in mid-record and while a last beat is held. It waits
-only in the clk cycle before pt_ready rises for a last beat, while pt_ready
-stays 1 for that beat, and in the cycle after the beat is taken. The hold of a
+only while pt_ready is 1 for beat 11 or 12 of a record, in the clk cycle
+before pt_ready rises again for a held last beat, and in the cycle after the
+last beat is taken. The hold of a
 last beat is therefore decided with the same value that the record's entry
 will be counted against, and a last beat held at the old limit is decided
 again from the new one. At the start of the computation the batch's deferred

@@ -158,10 +158,13 @@ module point_port (
     // A new limit must not land between the cycle that raises pt_ready for a
     // last beat and the filter's decision on that record, or the hold and the
     // entry would use different limits. It may land while a last beat is held.
-    wire last_rising = ready_next & (count_next == LAST_BEAT);
+    // Offering beat 11 counts as raising pt_ready for the last beat, which
+    // keeps pt_valid out of this term and off the limit registers.
+    wire eleven_offered = ready_q & (count_q == LAST_BEAT - 4'd1);
     wire last_offered = ready_q & (count_q == LAST_BEAT);
+    wire last_release = ~ready_q & (count_q == LAST_BEAT) & ~fill_block & ~close_hold;
 
-    assign limit_wait = last_rising | last_offered | last_settle;
+    assign limit_wait = eleven_offered | last_offered | last_release | last_settle;
 
     always @(posedge clk) begin
         if (rst)
