@@ -53,6 +53,13 @@ modes  = ["func"]
 reason = "each synchronized reset is seen by the other domain through a synchronizer of its own"
 
 [[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_ring_node.u_compute_reset_sync.u_first", "u_ring_node.u_snapshot.u_ring_reset_sync.u_first"]
+modes  = ["shift"]
+reason = "in test mode each reset pin passes the bypass to the synchronizer through which the other domain sees it"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_ring_node.u_command.request", "u_ring_node.u_command.acknowledge", "u_ring_node.u_snapshot.newest", "u_ring_node.u_snapshot.u_newest_sync.u_second"]
 reason = "four-phase handshakes of the ring commands and of the counter snapshot"
