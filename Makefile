@@ -193,7 +193,6 @@ signoff-level:
 	grep -q "^SIGNOFF PASS $(LEVEL):" $(BUILD)/signoff/$(LEVEL).log \
 		|| case "$$failed" in *sign-off*) ;; *) failed="$$failed sign-off";; esac; \
 	for target in handoff-check measure path-classes sram-inputs sram-gates scan-sim xcheck checks-bad handoff-check-bad \
-		port-budgets port-budgets-bad \
 		$(if $(filter 1200,$(GRADE)),test-race-1200); do \
 		$(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
@@ -263,30 +262,6 @@ drop-sensitivity:
 		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "drop-sensitivity: failed:$$failed"; exit 1; fi
-
-# Port budgets of the written functional SDC against the limits. The
-# sign-off's sdc check cannot read the budgets of the 1.2 GHz limits, which
-# give each bound both in ns and as a share (signoff/pending), so this stands
-# in. A copy with bk_ready's budget cut to 300 ps must fail.
-PORT_BUDGET_PORTS ?= pt_* bk_*
-PORT_BUDGET_RUN    = $(PYTHON) scripts/port_budgets.py
-PORT_BUDGET_ARGS   = signoff/$(LEVEL).limits.toml --ports $(foreach pattern,$(PORT_BUDGET_PORTS),'$(pattern)')
-
-.PHONY: port-budgets port-budgets-bad
-
-port-budgets:
-	$(PORT_BUDGET_RUN) $(HANDOFF_DIR)/bucket_engine_func.sdc $(PORT_BUDGET_ARGS)
-
-port-budgets-bad:
-	@mkdir -p $(CHECKS_DIR)
-	@sed -E 's/^(set_input_delay )[0-9.]+( .* -max .*\{bk_ready\}.*)$$/\1300.0000\2/' $(HANDOFF_DIR)/bucket_engine_func.sdc \
-		> $(CHECKS_DIR)/port_budgets_bad.sdc
-	@if $(PORT_BUDGET_RUN) $(CHECKS_DIR)/port_budgets_bad.sdc $(PORT_BUDGET_ARGS) > $(CHECKS_DIR)/port_budgets_bad.log 2>&1; then \
-		echo "port-budgets-bad: the cut budget passed"; exit 1; \
-	fi
-	@grep -q "^FAIL input bk_ready: -max 300 ps, under the" $(CHECKS_DIR)/port_budgets_bad.log \
-		|| { cat $(CHECKS_DIR)/port_budgets_bad.log; echo "port-budgets-bad: no failure on bk_ready"; exit 1; }
-	@echo "port-budgets-bad: the cut budget failed as expected"
 
 # Small layout picture of the README, from the final layout
 .PHONY: picture

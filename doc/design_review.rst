@@ -281,15 +281,10 @@ repository at release 1.3.
        bk_in from about -13 to -55 ps.
      - high
      - The limits of the 1.2 GHz grade give pt_* 0.417 ns and bk_* 0.375 ns
-       ahead of the entry for every port, with the shares beside them.
+       ahead of the entry for every port, in ns alone.
        constraints/func_1200.sdc sets 417 ps west and 375 ps east.
-     - Sdc check of the 1.2 GHz level: it refuses an entry that gives both
-       the ns bound and the share ("input_pct takes two numbers ... in
-       place of input_ns"), so it judges no port budget of the level, and
-       the four items are pending rows (run 28). make port-budgets holds
-       all 132 pt_* and bk_* delays of the written SDC to 417 and 375 ps,
-       and fails on a copy cut to 300 ps; bk_in keeps +72.2 ps of setup at
-       SS (run 29).
+     - Sdc check of the 1.2 GHz level, which judges every port budget of
+       both modes against these limits (run 37).
    * - REL14-2
      - The drop of release 1.3 (0.82%) fell only 0.04% when the SRAM gates
        removed 23.9 mW, so it comes from the standard cells of the middle

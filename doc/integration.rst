@@ -420,10 +420,6 @@ The following limits apply to the figures and views above.
 * The kit has one set of RC rules, so the two parasitic files differ only in
   their corner.
 * No test patterns were generated, and fault coverage is not known.
-* The sign-off's constraints check of the 1.2 GHz grade judges no port
-  budget, because the grade's locked limits give each point and bucket
-  budget both in ns and as a share of the period, which the check refuses.
-  make port-budgets stands in (section 13.2).
 * The 1.2 GHz grade's whole sign-off is open on the items of section 13.5.
 * The block has 82,176 placed cells in the 1.0 GHz grade and 86,264 in the
   1.2 GHz grade of release 1.4, at the smallest allowed digit width. The first estimate of 50,000 cells was below every unit's
@@ -685,10 +681,10 @@ Scan, compute    clk          417 ps    4 ns
 Scan, ring       ring_clk     417 ps    4 ns
 ================ ============ ========= ==========
 
-The sign-off's check of the constraints cannot read the point and bucket
-budgets from the 1.2 GHz grade's limits (section 8), so make port-budgets
-holds every pt_* and bk_* delay of the written constraints of that grade to
-417 ps and 375 ps. The mean arrival of clk at SS is 254.9 ps in the 1.0
+The sign-off's check of the constraints holds every input and output delay
+of the grade's constraints to its limits, in both modes: the point and
+bucket ports to 417 ps and 375 ps, and the ring, reset and scan ports to
+the budgets of the table. The mean arrival of clk at SS is 254.9 ps in the 1.0
 GHz grade and 246.8 ps in the 1.2 GHz grade (run 36), both within 10 ps of
 release 1.1's 250.9 ps, so the chip's tree serves both. Both grades now
 copy clock gates beside their registers. A second build of the 1.2 GHz
