@@ -185,8 +185,20 @@ says    = "BENCH FAIL"
 # =============================================================================
 # Release 1.4 held a new LIMIT until the end of the record, so a last beat
 # held at the old limit waited for the computing batch. The directed bench
-# of that case must fail with that behaviour restored.
+# must fail with that behaviour restored, and with each of the two mutants
+# of the release term that the sign-off draw leaves alive, since its top
+# level bench never lands a LIMIT in the one cycle that they change.
 [[fault]]
 patch   = "tests/faults/limit_waits_for_record.patch"
+command = "make test-unit-limit_hold"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/limit_lands_at_release.patch"
+command = "make test-unit-limit_hold"
+says    = "BENCH FAIL"
+
+[[fault]]
+patch   = "tests/faults/limit_release_without_hold.patch"
 command = "make test-unit-limit_hold"
 says    = "BENCH FAIL"

@@ -19,6 +19,9 @@ module limit_hold_tb;
     localparam integer FLUSH_TIMEOUT     = 40000;
     localparam integer WATCHDOG_NS       = 400000;
 
+    // Bucket beats kept over the whole run
+    localparam integer BEAT_STORE        = 2048;
+
     // A counter snapshot can be six ring cycles old, so a read that must
     // show an event is sent eight ring cycles after it.
     localparam integer SNAPSHOT_WAIT     = 8;
@@ -44,6 +47,11 @@ module limit_hold_tb;
     // When the LIMIT write is sent
     localparam integer AT_BEAT_ZERO      = 0;
     localparam integer DURING_HOLD       = 1;
+
+    // Sweep across the release, one clk cycle a step
+    localparam integer RING_RATIO        = 4;
+    localparam integer SWEEP_STEPS       = 24;
+    localparam integer SWEEP_BEFORE      = 12;
 
     // -------------------------------------------------------------------------
     // Clocks and unit under test
@@ -94,12 +102,12 @@ module limit_hold_tb;
 
     integer      cycle = 0;
     integer      received = 0;
-    logic [63:0] received_beats [0:1023];
+    logic [63:0] received_beats [0:BEAT_STORE-1];
 
     always @(posedge clk) begin
         cycle <= cycle + 1;
         if (bk_valid) begin
-            if (received < 1024)
+            if (received < BEAT_STORE)
                 received_beats[received] <= bk_data;
             received <= received + 1;
         end
@@ -303,6 +311,62 @@ module limit_hold_tb;
     endtask
 
     // -------------------------------------------------------------------------
+    // Setup and flush shared by the cases
+    // -------------------------------------------------------------------------
+
+    task automatic prepare_low_limit(output integer first_beat);
+        integer value;
+
+        reset_both();
+        first_beat = received;
+
+        // Stored sums in buckets 0 to 2
+        send_point(0, 0);
+        send_point(1, 0);
+        send_point(2, 0);
+
+        // Limit 1, seen back in a snapshot
+        ring_write(LIMIT, 16'(LOW_LIMIT));
+        read_until(LIMIT, LOW_LIMIT, READ_TRIES, value);
+        if (value != LOW_LIMIT)
+            fail($sformatf("LIMIT reads %0d after the write of %0d", value, LOW_LIMIT));
+    endtask
+
+    task automatic flush_and_check(input integer first_beat, input integer expected_drops,
+                                   output integer batches_after_flush, output integer drops);
+        integer waited;
+        integer record;
+
+        // Flush with every bucket beat taken
+        ring_write(FLUSH, 16'd1);
+        wait_status_clear(1, FLUSH_TIMEOUT, waited);
+        repeat (SNAPSHOT_WAIT)
+            @(negedge ring_clk);
+        ring_read(BATCHES_LO, batches_after_flush);
+        if (batches_after_flush != 2)
+            fail($sformatf("BATCHES reads %0d after FLUSH, expected 2", batches_after_flush));
+
+        ring_read(DROPS_LO, drops);
+        if (drops != expected_drops)
+            fail($sformatf("DROPS reads %0d", drops));
+
+        // Buckets 0 to 2 stream as sums
+        if (received - first_beat != 36) begin
+            fail($sformatf("%0d bucket beats after FLUSH, expected 36", received - first_beat));
+        end else if (received > BEAT_STORE) begin
+            fail($sformatf("bucket beat %0d is beyond the store of %0d", received, BEAT_STORE));
+        end else begin
+            for (record = 0; record < 3; record = record + 1) begin
+                if (received_beats[first_beat + 12 * record + 5][63:57] != 7'(record)
+                        || received_beats[first_beat + 12 * record + 11][63:57] != 7'd0)
+                    fail($sformatf("bucket record %0d has index %0d kind %0d", record,
+                                   received_beats[first_beat + 12 * record + 5][63:57],
+                                   received_beats[first_beat + 12 * record + 11][63:57]));
+            end
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
     // One case
     // -------------------------------------------------------------------------
 
@@ -319,23 +383,9 @@ module limit_hold_tb;
         integer      batches_after_flush;
         integer      drops;
         integer      start;
-        integer      waited;
-        integer      record;
 
         case_name = name;
-        reset_both();
-        first_beat = received;
-
-        // Stored sums in buckets 0 to 2
-        send_point(0, 0);
-        send_point(1, 0);
-        send_point(2, 0);
-
-        // Limit 1, seen back in a snapshot
-        ring_write(LIMIT, 16'(LOW_LIMIT));
-        read_until(LIMIT, LOW_LIMIT, READ_TRIES, value);
-        if (value != LOW_LIMIT)
-            fail($sformatf("LIMIT reads %0d after the write of %0d", value, LOW_LIMIT));
+        prepare_low_limit(first_beat);
 
         // Pair in bucket 0 closes a batch of one
         send_point(0, 1);
@@ -413,35 +463,187 @@ module limit_hold_tb;
         if (batches_before_flush != 1)
             fail($sformatf("BATCHES reached %0d before FLUSH, expected 1", batches_before_flush));
 
-        // Flush with every bucket beat taken
-        ring_write(FLUSH, 16'd1);
-        wait_status_clear(1, FLUSH_TIMEOUT, waited);
-        repeat (SNAPSHOT_WAIT)
-            @(negedge ring_clk);
-        ring_read(BATCHES_LO, batches_after_flush);
-        if (batches_after_flush != 2)
-            fail($sformatf("BATCHES reads %0d after FLUSH, expected 2", batches_after_flush));
-
-        ring_read(DROPS_LO, drops);
-        if (drops != (kind == DROPPED_RECORD ? 1 : 0))
-            fail($sformatf("DROPS reads %0d", drops));
-
-        // Buckets 0 to 2 stream as sums
-        if (received - first_beat != 36) begin
-            fail($sformatf("%0d bucket beats after FLUSH, expected 36", received - first_beat));
-        end else begin
-            for (record = 0; record < 3; record = record + 1) begin
-                if (received_beats[first_beat + 12 * record + 5][63:57] != 7'(record)
-                        || received_beats[first_beat + 12 * record + 11][63:57] != 7'd0)
-                    fail($sformatf("bucket record %0d has index %0d kind %0d", record,
-                                   received_beats[first_beat + 12 * record + 5][63:57],
-                                   received_beats[first_beat + 12 * record + 11][63:57]));
-            end
-        end
+        flush_and_check(first_beat, kind == DROPPED_RECORD ? 1 : 0, batches_after_flush, drops);
 
         $display("%s: LIMIT response %0d cycles after beat 0, last beat held %0d cycles and taken %0d cycles after the response (bound %0d), LIMIT read %0d, BATCHES %0d after the beat, %0d before FLUSH, %0d after, DROPS %0d",
                  name, answer_delay, hold, release_cycles, RELEASE_BOUND, limit_read,
                  batches_after_beat, batches_before_flush, batches_after_flush, drops);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // LIMIT write swept across the release of a held last beat
+    // -------------------------------------------------------------------------
+
+    // Calibration, in clk cycles from the edge that takes beat 0
+    integer release_cycle = -1;
+    integer answer_to_beat = -1;
+    integer closing_cycles = -1;
+    integer phase_residue = 0;
+
+    integer sweep_high = 0;
+    integer sweep_low = 0;
+
+    // The bucket 0 pair starts phase clk cycles after a ring edge, and the
+    // bucket 1 point follows at once. The LIMIT response can only fall on a
+    // ring edge, so the phase moves the whole scenario under the ring clock
+    // and lets the response land on any clk cycle after beat 0. Ring edges
+    // meet falling edges of clk, so the count starts at the next rising edge
+    // to keep the record's first beat clear of that race.
+    task automatic release_run(input logic write, input integer phase, input integer target,
+                               output integer answer, output integer taken,
+                               output integer batches_before_flush, output integer batches_after_flush);
+        integer first_beat;
+        integer value;
+        integer drops;
+        integer start;
+        integer quiet_end;
+
+        prepare_low_limit(first_beat);
+
+        @(negedge ring_clk);
+        repeat (phase + 1)
+            @(posedge clk);
+        send_point(0, 1);
+
+        beat_zero_taken = 1'b0;
+        record_ended = 1'b0;
+        record_kind = VALID_POINT;
+        record_start = 1'b1;
+        wait (beat_zero_taken);
+
+        // LIMIT write timed by its response
+        answer = -1;
+        if (write) begin
+            @(negedge ring_clk);
+            while (cycle + 2 * RING_RATIO - beat_zero_cycle < target)
+                @(negedge ring_clk);
+            ring_write(LIMIT, 16'(HIGH_LIMIT));
+            answer = cycle - beat_zero_cycle;
+            if (answer != target)
+                fail($sformatf("LIMIT response %0d cycles after beat 0, aimed at %0d", answer, target));
+        end
+
+        wait (record_ended);
+        taken = record_lost ? -1 : last_beat_cycle - beat_zero_cycle;
+
+        // First batch completes
+        start = cycle;
+        ring_read(BATCHES_LO, value);
+        while (value == 0 && cycle - start < BATCH_TIMEOUT)
+            ring_read(BATCHES_LO, value);
+        if (value == 0)
+            fail($sformatf("BATCHES still 0 after %0d cycles", cycle - start));
+
+        // A batch of limit 1 closes on the point. The watch ends twice the
+        // calibrated closing time after the release.
+        batches_before_flush = value;
+        if (closing_cycles < 0)
+            quiet_end = cycle + BATCH_TIMEOUT;
+        else
+            quiet_end = beat_zero_cycle + release_cycle + 2 * closing_cycles;
+        while (batches_before_flush < 2 && cycle < quiet_end) begin
+            ring_read(BATCHES_LO, value);
+            if (value > batches_before_flush)
+                batches_before_flush = value;
+        end
+        if (closing_cycles < 0 && batches_before_flush >= 2)
+            closing_cycles = cycle - last_beat_cycle;
+
+        flush_and_check(first_beat, 0, batches_after_flush, drops);
+    endtask
+
+    // Phase that puts the response of a write on the target cycle
+    function automatic integer phase_for(input integer target);
+        phase_for = ((-target - phase_residue) % RING_RATIO + RING_RATIO) % RING_RATIO;
+    endfunction
+
+    task automatic calibrate_release();
+        integer answer;
+        integer taken;
+        integer before_flush;
+        integer after_flush;
+        integer target;
+
+        // Release without a LIMIT write
+        case_name = "release calibration";
+        release_run(1'b0, 0, 0, answer, taken, before_flush, after_flush);
+        release_cycle = taken;
+        phase_residue = beat_zero_cycle % RING_RATIO;
+        if (taken < 0 || before_flush != 2 || closing_cycles < 0)
+            fail($sformatf("last beat at %0d, BATCHES %0d before FLUSH, expected a held beat and a batch of limit 1",
+                           taken, before_flush));
+        $display("release calibration: last beat taken %0d cycles after beat 0, batch of limit 1 seen complete %0d cycles later",
+                 release_cycle, closing_cycles);
+
+        // Write well inside the hold
+        case_name = "response calibration";
+        target = release_cycle / 2;
+        release_run(1'b1, phase_for(target), target, answer, taken, before_flush, after_flush);
+        answer_to_beat = taken - answer;
+        if (taken < 0 || taken >= release_cycle || before_flush != 1)
+            fail($sformatf("last beat at %0d, BATCHES %0d before FLUSH, expected an early beat and a batch of limit 64",
+                           taken, before_flush));
+        $display("response calibration: LIMIT response %0d cycles after beat 0, last beat taken %0d cycles after the response",
+                 answer, answer_to_beat);
+    endtask
+
+    // Responses run from SWEEP_BEFORE cycles ahead of the release, less the
+    // response-to-beat delay, through SWEEP_STEPS consecutive cycles.
+    task automatic sweep_step(input integer step);
+        integer lead;
+        integer target;
+        integer answer;
+        integer taken;
+        integer before_flush;
+        integer after_flush;
+        integer expected_taken;
+        integer expected_limit;
+        integer formed_limit;
+        logic   new_limit_first;
+        string  outcome;
+
+        lead = answer_to_beat + SWEEP_BEFORE;
+        target = release_cycle - lead + step;
+        case_name = $sformatf("sweep step %0d", step);
+        release_run(1'b1, phase_for(target), target, answer, taken, before_flush, after_flush);
+
+        // The new limit alone would free the beat answer_to_beat cycles after
+        // its response. If that falls on the release cycle, the limit was in
+        // force before pt_ready rose, so it still decides the beat there.
+        // One cycle later it meets the wait and the beat goes at limit 1.
+        new_limit_first = answer + answer_to_beat <= release_cycle;
+        expected_taken = new_limit_first ? answer + answer_to_beat : release_cycle;
+        expected_limit = new_limit_first ? HIGH_LIMIT : LOW_LIMIT;
+        formed_limit = before_flush == 1 ? HIGH_LIMIT : (before_flush == 2 ? LOW_LIMIT : 0);
+
+        if (taken == release_cycle)
+            outcome = "at the release";
+        else if (taken >= 0 && taken < release_cycle)
+            outcome = "early";
+        else
+            outcome = "late";
+        if (formed_limit == HIGH_LIMIT)
+            sweep_high = sweep_high + 1;
+        else if (formed_limit == LOW_LIMIT)
+            sweep_low = sweep_low + 1;
+
+        if (taken != expected_taken)
+            fail($sformatf("last beat taken at %0d, expected at %0d", taken, expected_taken));
+        if (formed_limit != expected_limit)
+            fail($sformatf("last beat taken %s formed a batch of limit %0d, expected limit %0d (BATCHES %0d before FLUSH)",
+                           outcome, formed_limit, expected_limit, before_flush));
+
+        $display("sweep step %2d: response R-%0d+%0d = %0d, last beat at %0d (%s), BATCHES %0d before FLUSH, %0d after, limit %0d",
+                 step, lead, step, answer, taken, outcome, before_flush, after_flush, formed_limit);
+    endtask
+
+    // Both outcomes must be reached
+    task automatic sweep_summary();
+        $display("LIMIT sweep: %0d last beats decided at limit %0d, %0d at limit %0d",
+                 sweep_high, HIGH_LIMIT, sweep_low, LOW_LIMIT);
+        case_name = "sweep";
+        if (sweep_high == 0 || sweep_low == 0)
+            fail("the LIMIT sweep did not reach both sides of the release");
     endtask
 
     // -------------------------------------------------------------------------
@@ -457,6 +659,7 @@ module limit_hold_tb;
 
     initial begin
         integer digits;
+        integer step;
 
         reset_both();
         ring_read(DIGITS, digits);
@@ -470,6 +673,11 @@ module limit_hold_tb;
         run_case(VALID_POINT, DURING_HOLD, "valid point, write during hold");
         run_case(DROPPED_RECORD, DURING_HOLD, "dropped record, write during hold");
         run_case(INFINITY_RECORD, DURING_HOLD, "record at infinity, write during hold");
+
+        calibrate_release();
+        for (step = 0; step < SWEEP_STEPS; step = step + 1)
+            sweep_step(step);
+        sweep_summary();
 
         if (errors == 0) begin
             $display("BENCH PASS");
