@@ -329,18 +329,14 @@ repository at release 1.3.
        level would check its function at a 10:1 clock ratio and never
        exercise the ring crossings at 12:1.
      - medium
-     - The level has a design file of its own with clk at 0.833 ns. At
-       12:1 the locked runs limits and infinity no longer straddle the
-       LIMIT write with their sweep, so they stay as pending rows, and the
-       same runs with the sweep scaled to 12:1 run as an extra bench and in
-       make test-race-1200.
-     - Bench item of the 1.2 GHz level: the runs applied clk at 0.834 ns,
-       ten of the twelve runs pass and limits and infinity fail only on
-       their sweep summary, as with the 1.3 RTL; the scaled runs pass with
-       5 points closing their batch and 12 leaving it open (runs 28 and
-       29). The level's coverage and mutant draws stop on the same two runs
-       and are pending rows; the 1.0 GHz level draws both on the same RTL
-       (run 27).
+     - The level has a design file of its own with clk at 0.833 ns. The
+       runs limits and infinity also run with their sweep scaled to 12:1,
+       as an extra bench and in make test-race-1200.
+     - Bench item of the 1.2 GHz level: all twelve locked runs pass at
+       0.833 ns, the sweeps of limits and infinity with 4 and 3 of their 14
+       points on the near side of the LIMIT write, and the scaled runs with
+       11 and 10 of 17; the level's netlist simulations, coverage and
+       mutant draws run at the same clock (run 37).
    * - REL14-5
      - Each quotient copy's input is formed in the same cycle from the
        accumulator's low digit, so more copies cannot take a stage. They

@@ -12,18 +12,17 @@ multiplication unit, between the point-distribution network on the west and
 the bucket-reduction unit on the east. It is one flat ASAP7 macro with nine
 fakeram_256x128 SRAMs, closed at SS (0.63 V, 100 C, 5% OCV) in two speed
 grades of one RTL, pins and outline: 1.0 GHz and 1.2 GHz. These notes
-describe release 1.4. Sections 1 to 9 give the 1.0 GHz grade, whose layout
-was built at commit 3322a74 (run 26) and signed off by run 27, and section
-13 gives what differs in the 1.2 GHz grade (layout of commit 854eefd, run
-36). Sections 10 to 12 list
-what changed for integration in the releases before. The tables printed by the
+describe release 1.5. Sections 1 to 9 give the 1.0 GHz grade and section 13
+what differs in the 1.2 GHz grade. Both layouts were built at commit
+27c14d7 and signed off by run 37. Sections 10 to 12 and 14 list what
+changed for integration in each release. The tables printed by the
 generator described under Generated tables carry a comment saying so in the
 source of this document.
 
 1 Outline and placement
 =======================
 
-In both grades of release 1.4 the block is 108.918 um wide and
+In both grades the block is 108.918 um wide and
 423.36 um tall, with its core 2.16 um inside each edge (104.598 x 419.04 um).
 It is placed in orientation N in all 64 engines. The point port then faces
 west, the bucket port faces east, and the ring enters on the north edge and
@@ -48,8 +47,8 @@ for this channel.
 
 .. Printed by scripts/integration_tables.py (pins)
 
-The signal pins of the layout of the 1.0 GHz grade of release 1.4 (commit
-3322a74, run 26) are listed by edge in the following table. Positions are pin
+The signal pins of the layout of the 1.0 GHz grade of release 1.5 (commit
+27c14d7, run 37) are listed by edge in the following table. Positions are pin
 centres along the edge, in um from the south-west corner of the block.
 
 ===== =================== ====== ===== ========= ======= ====
@@ -92,7 +91,7 @@ are the ends of the ring and of the chains at the chip.
 
 The ports that meet between an engine and the engine south of it are given in
 the following table, with x ranges from the layout of the 1.0 GHz grade of
-release 1.4 (commit 3322a74, run 26).
+release 1.5 (commit 27c14d7, run 37).
 
 ======================== ================== ======================== ================== ===================
 South port, engine above x (um)             North port, engine below x (um)             Largest offset (um)
@@ -103,7 +102,7 @@ scan_out[6:0]            106.860 to 108.108 scan_in[6:0]             106.860 to 
 scan_out[7]              0.780 to 0.780     scan_in[7]               0.780 to 0.780     0.000
 ======================== ================== ======================== ================== ===================
 
-In the layout of the 1.0 GHz grade of release 1.4 (commit 3322a74, run 26), no
+In the layout of the 1.0 GHz grade of release 1.5 (commit 27c14d7, run 37), no
 south pin shares its x position with a north pin of another signal.
 
 3 Clocks
@@ -168,13 +167,13 @@ engines, and must be checked at the chip with the Liberty views.
 
 The mean arrival of each clock at the registers, counted from its clock pin,
 is given in the following table from the whole sign-off run of the 1.0 GHz
-grade of release 1.4 (run 27).
+grade of release 1.5 (run 37).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      255 ps 162 ps
-ring_clk 141 ps 87 ps
+clk      242 ps 150 ps
+ring_clk 107 ps 62 ps
 ======== ====== ======
 
 4 Resets
@@ -240,8 +239,8 @@ are pins on M9 straps.
 
 .. Printed by scripts/integration_tables.py (supply pins)
 
-The supply pins of the layout of the 1.0 GHz grade of release 1.4 (commit
-3322a74, run 26) are given in the following table, with strap centres in um
+The supply pins of the layout of the 1.0 GHz grade of release 1.5 (commit
+27c14d7, run 37) are given in the following table, with strap centres in um
 from the west edge.
 
 === ===== ====== ======= ====== ================================ ===========
@@ -260,7 +259,7 @@ along their length and not only at the ends of the column.
 .. Printed by scripts/integration_tables.py (power)
 
 The power figures of the whole sign-off run of the 1.0 GHz grade of release
-1.4 (run 27) are given in the following table, at SS in mode func with the
+1.5 (run 37) are given in the following table, at SS in mode func with the
 activity of the workload run of the testbench.
 
 ============================== =============== ==================================
@@ -273,9 +272,9 @@ SRAMs, planning figure         27.0 mW         3 mW each
 SRAMs, clock pins              0.35 mW         typical view, internal power
 SRAMs, output nets             0.01 mW         switching power of the read data
 SRAMs, leakage                 1.16 mW         typical view
-Leakage, total                 1.60 mW         included in the workload power
-Static IR drop, VDD            0.69% (4.35 mV) 23% of 3%, leaving 2.31% (14.6 mV)
-Static IR drop, VSS            0.62% (3.90 mV) 21% of 3%, leaving 2.38% (15.0 mV)
+Leakage, total                 1.62 mW         included in the workload power
+Static IR drop, VDD            0.57% (3.58 mV) 19% of 3%, leaving 2.43% (15.3 mV)
+Static IR drop, VSS            0.60% (3.78 mV) 20% of 3%, leaving 2.40% (15.1 mV)
 ============================== =============== ==================================
 
 The budget of the chip is taken to be the limit per rail of the design
@@ -285,8 +284,8 @@ their drop at the M9 pins of the block within the share that the table
 leaves. The SRAM figures rest on the typical SRAM view and on the planning
 figure per SRAM, so the power and the drop are estimates. The
 activity comes from a simulation without cell delays, which leaves out glitch
-power. SLVT cells are 3.6% of the cells (limit 25%), as measured by make
-measure on the layout of the 1.0 GHz grade, and 11.2% in the 1.2 GHz grade.
+power. SLVT cells are 3.8% of the cells (limit 25%), as measured by make
+measure on the layout of the 1.0 GHz grade, and 9.6% in the 1.2 GHz grade.
 
 The sign-off holds the block to the static drop that release 1.1 gave the
 chip, with 2% for the spread between layouts, at most 0.90% on each rail, so
@@ -304,8 +303,8 @@ ring_clk, and are stitched by place after global placement.
 
 .. Printed by scripts/integration_tables.py (scan chains)
 
-The scan chains of the layout of the 1.0 GHz grade of release 1.4 (commit
-3322a74, run 26) are given in the following table, traced from scan_in to
+The scan chains of the layout of the 1.0 GHz grade of release 1.5 (commit
+27c14d7, run 37) are given in the following table, traced from scan_in to
 scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
@@ -327,8 +326,7 @@ so a chain inverts once at each flop. A chain of even length is therefore
 non-inverting from scan_in to scan_out and a chain of odd length inverts. The
 table gives the parity after tracing the routed nets, repair buffers included.
 The scan shift simulation (make scan-sim) checks the same rule on the final
-netlist, and it passed on the final netlists of both grades of release
-1.4 (runs 27 and 29). A chain joined through n engines inverts when it
+netlist, and it passed on the final netlists of both grades (run 37). A chain joined through n engines inverts when it
 inverts in one engine and n is odd.
 
 The test controls are used as the following table shows. test_mode is
@@ -409,26 +407,31 @@ The following limits apply to the figures and views above.
   corner with a 10% derate. SRAM timing, power and IR drop are estimates.
   The kit has no SRAM layout, so the GDS holds the SRAMs as abstracts, and
   DRC and LVS take them as their LEF pins.
-* The DRC of the whole sign-off run of the 1.0 GHz grade (run 27) ran 258
+* The DRC of the whole sign-off run of the 1.0 GHz grade (run 37) ran 258
   rules of the ASAP7 deck on 95 of the 473 windows of the die, so the other
-  windows are unchecked. Its 50,151 markers lie in 14 rules that stock
-  blocks break too and were not judged. Run 29 of the 1.2 GHz grade ran the
-  same windows and left 53,146 such markers.
+  windows are unchecked. Its 50,766 markers lie in 15 rules that stock
+  blocks break too and were not judged. The run of the 1.2 GHz grade ran
+  the same windows and left 74,750 such markers.
 * The kit has no LVS deck. The same run traced the metal and vias of the GDS
-  to the pins of the cells (no short, no open net of 87,653, all 222 ports
+  to the pins of the cells (no short, no open net of 87,944, all 222 ports
   labelled) and extracted no device.
 * The kit has one set of RC rules, so the two parasitic files differ only in
   their corner.
 * No test patterns were generated, and fault coverage is not known.
-* The 1.2 GHz grade's whole sign-off is open on the items of section 13.5.
-* The block has 82,176 placed cells in the 1.0 GHz grade and 86,264 in the
-  1.2 GHz grade of release 1.4, at the smallest allowed digit width. The first estimate of 50,000 cells was below every unit's
-  synthesized size, and the plan now gives about 84,000.
-* Five mutants survive the sign-off draw of mutants, each for a written reason,
-  and each fails a check outside that draw (run 06).
-* Hold at FF keeps 7.4 ps in the 1.0 GHz grade and 5.8 ps in the
+* The block has 82,463 placed cells in the 1.0 GHz grade and 87,619 in the
+  1.2 GHz grade, at the smallest allowed digit width, against about 50,000
+  in the requirements. The first estimate of 50,000 cells was below every
+  unit's synthesized size, and the plan now gives about 84,000.
+* Seven mutants survive the sign-off draw of mutants of the 1.0 GHz grade.
+  Each fails a check outside that draw: five a unit bench or the four-state
+  runs (run 06), and two in the LIMIT release term the LIMIT hold bench,
+  as faults of the sign-off (run 37).
+* Hold at FF keeps 6.9 ps in the 1.0 GHz grade and 5.1 ps in the
   1.2 GHz grade on extracted wires, since the repairs aim at a 5 ps margin
   and the ECO stage at 2 ps (run 09).
+* The mean clk arrival of the 1.0 GHz grade, 241.6 ps at SS, lies 0.7 ps
+  inside the band of 10 ps around release 1.1's 250.9 ps that the chip's
+  tree allows (section 13.2).
 * The SRAM power rests on the typical view's energy per clock edge and on
   the enable shares of the workload run. Another workload gives another
   figure (section 12.1).
@@ -448,8 +451,8 @@ pasted in place, with the run names set to the new runs:
 ::
 
    make integration-tables INTEGRATION_REPORT=build/signoff/bucket_engine \
-       LAYOUT_RUN="the layout of the 1.0 GHz grade of release 1.4 (commit 3322a74, run 26)" \
-       SIGNOFF_RUN="the whole sign-off run of the 1.0 GHz grade of release 1.4 (run 27)"
+       LAYOUT_RUN="the layout of the 1.0 GHz grade of release 1.5 (commit 27c14d7, run 37)" \
+       SIGNOFF_RUN="the whole sign-off run of the 1.0 GHz grade of release 1.5 (run 37)"
 
 With GRADE=1200 the same target reads the 1.2 GHz grade's layout and
 sign-off run, whose tables stand in section 13.
@@ -636,8 +639,8 @@ arrival range. The timing views carry no new pins or arcs.
 Release 1.4 adds a 1.2 GHz grade of the engine for the chip variant that
 pairs with 9.6 Gb/s HBM3E, beside the 1.0 GHz grade. Both grades have the
 function, ports, pins, outline, M9 power pins and SRAMs of release 1.3, and
-the abstract of each equals that of release 1.1 byte for byte (runs 27 and
-36), so one column slot serves both variants. The GDS, the netlist, the SPEF,
+the abstract of each equals that of release 1.1 byte for byte (runs 27,
+36 and 37), so one column slot serves both variants. The GDS, the netlist, the SPEF,
 the Liberty views and the scan chains of both grades are new and must
 replace those of release 1.3. Test patterns of release 1.3 do not apply.
 
@@ -651,15 +654,15 @@ activity of the workload run at the grade's clock.
 ======== ============== ================= ============ ===================
 Grade    Power, 1 copy  Power, 64 copies  Leakage, 1   Leakage, 64 copies
 ======== ============== ================= ============ ===================
-1.0 GHz  49.5 mW        3.17 W            1.60 mW      102 mW
-1.2 GHz  60.8 mW        3.89 W            2.24 mW      144 mW
+1.0 GHz  49.5 mW        3.17 W            1.62 mW      104 mW
+1.2 GHz  60.5 mW        3.88 W            2.06 mW      132 mW
 ======== ============== ================= ============ ===================
 
 Each figure holds the SRAM planning figure, 3 mW a SRAM at 1.0 GHz and 3.6
-mW at 1.2 GHz, so the SRAM part is an estimate. The 1.2 GHz grade has three
-and a half times the SLVT share of the 1.0 GHz grade (12.5% against 3.6% of
-the cells), which sets most of its extra leakage. The 1.2 GHz figures come
-from its layout of commit 854eefd (run 36). The sign-off holds the 1.2 GHz grade
+mW at 1.2 GHz, so the SRAM part is an estimate. The 1.2 GHz grade has two
+and a half times the SLVT share of the 1.0 GHz grade (9.6% against 3.8% of
+the cells), which sets most of its extra leakage. The figures come from the
+layouts of commit 27c14d7 (run 37). The sign-off holds the 1.2 GHz grade
 to 62.3 mW a copy, its predicted 61.06 mW with 2%.
 
 13.2 Clocks and port budgets
@@ -684,61 +687,61 @@ Scan, ring       ring_clk     417 ps    4 ns
 The sign-off's check of the constraints holds every input and output delay
 of the grade's constraints to its limits, in both modes: the point and
 bucket ports to 417 ps and 375 ps, and the ring, reset and scan ports to
-the budgets of the table. The mean arrival of clk at SS is 254.9 ps in the 1.0
-GHz grade and 246.8 ps in the 1.2 GHz grade (run 36), both within 10 ps of
-release 1.1's 250.9 ps, so the chip's tree serves both. Both grades now
-copy clock gates beside their registers. A second build of the 1.2 GHz
-grade, at another placement density, came out at 251.1 ps in the
-sign-off's clocks check (run 36), so a rebuild moves its arrival by about
-4 ps, inside the band.
+the budgets of the table. The mean arrival of clk at SS is 241.6 ps in the
+1.0 GHz grade and 260.0 ps in the 1.2 GHz grade (run 37), both within 10 ps
+of release 1.1's 250.9 ps, so the chip's tree serves both. Both grades copy
+clock gates beside their registers. The two arrivals lie 18.4 ps apart and
+0.7 ps and 0.9 ps inside the band's edges, and a rebuild of the 1.2 GHz
+grade at another placement density moved its arrival by about 4 ps (run
+36).
 
 .. Printed by scripts/integration_tables.py (clock arrival)
 
 The mean arrival of each clock at the registers, counted from its clock pin,
 is given in the following table from the whole sign-off run of the 1.2 GHz
-grade of release 1.4 (run 36).
+grade of release 1.5 (run 37).
 
 ======== ====== ======
 Clock    SS     FF
 ======== ====== ======
-clk      247 ps 153 ps
-ring_clk 109 ps 67 ps
+clk      260 ps 162 ps
+ring_clk 118 ps 73 ps
 ======== ====== ======
 
 13.3 Static drop
 ----------------
 
-The static drop of the 1.2 GHz grade is 0.53% on VDD and 0.46% on VSS at
-its workload power (run 36), at clock buffers of the tree on both rails.
+The static drop of the 1.2 GHz grade is 0.48% on VDD and 0.45% on VSS at
+its workload power (run 37).
 The grade was planned to hold 0.75% a rail, the drop predicted from its
 first trial with 2%, and holds it with M5 and M6 straps twice as dense as
 the 1.0 GHz grade's (2.7 um in place of 5.4 um), inside the same abstract
 and with the same M9 pins and strap centres of section 5. The chip may
 count on 0.75% a rail for the 1.2 GHz variant, which leaves it 2.25% of
-the 3%, against 2.10% under the 1.0 GHz variant (0.90% held). A second
-build of the grade dropped 0.51% (run 36), so the share keeps its margin
-for a rebuild. The power figures of this grade's sign-off run are
+the 3%, against 2.10% under the 1.0 GHz variant (0.90% held). Two builds
+of release 1.4 dropped 0.53% and 0.51% (run 36), so the share keeps its
+margin for a rebuild. The power figures of this grade's sign-off run are
 given in the following table.
 
 .. Printed by scripts/integration_tables.py (power)
 
 The power figures of the whole sign-off run of the 1.2 GHz grade of release
-1.4 (run 36) are given in the following table, at SS in mode func with the
+1.5 (run 37) are given in the following table, at SS in mode func with the
 activity of the workload run of the testbench.
 
 ============================== =============== ==================================
 Figure                         Value           Note
 ============================== =============== ==================================
-Workload power, total          60.8 mW         3.89 W for 64 copies
-Workload power, standard cells 26.9 mW
+Workload power, total          60.5 mW         3.88 W for 64 copies
+Workload power, standard cells 26.6 mW
 Workload power, SRAMs          34.0 mW         9 SRAMs, the four rows below
 SRAMs, planning figure         32.4 mW         3.6 mW each
 SRAMs, clock pins              0.42 mW         typical view, internal power
 SRAMs, output nets             0.01 mW         switching power of the read data
 SRAMs, leakage                 1.16 mW         typical view
-Leakage, total                 2.24 mW         included in the workload power
-Static IR drop, VDD            0.53% (3.32 mV) 18% of 3%, leaving 2.47% (15.6 mV)
-Static IR drop, VSS            0.46% (2.88 mV) 15% of 3%, leaving 2.54% (16.0 mV)
+Leakage, total                 2.06 mW         included in the workload power
+Static IR drop, VDD            0.48% (3.05 mV) 16% of 3%, leaving 2.52% (15.8 mV)
+Static IR drop, VSS            0.45% (2.82 mV) 15% of 3%, leaving 2.55% (16.1 mV)
 ============================== =============== ==================================
 
 13.4 Scan chains
@@ -752,8 +755,8 @@ generated for each grade's netlist.
 
 .. Printed by scripts/integration_tables.py (scan chains)
 
-The scan chains of the layout of the 1.2 GHz grade of release 1.4 (commit
-854eefd, run 36) are given in the following table, traced from scan_in to
+The scan chains of the layout of the 1.2 GHz grade of release 1.5 (commit
+27c14d7, run 37) are given in the following table, traced from scan_in to
 scan_out through the routed nets.
 
 ===== ======== ===== ========== =========== ================== =================
@@ -774,17 +777,83 @@ Chain Clock    Flops Input      Output      Inverters in links Parity, in to out
 
 GRADE=1200 make handoff writes the views of section 7 for the 1.2 GHz grade
 into build/handoff_1200. make handoff-check passed on the LEF, the netlist,
-the SDC and the Liberty views at SS and FF of the layout of commit 854eefd
-(run 36). At FF the late clock-to-output of pt_ready is 284.4 ps in the
-model and 284.1 ps in flat timing, with the derate. The check compares each
+the SDC and the Liberty views at SS and FF of the layout of commit 27c14d7
+(run 37). At FF the late clock-to-output of pt_ready is 287.7 ps in the
+model and 287.4 ps in flat timing, with the derate. The check compares each
 arc of the model with the latest arrival in flat timing, not with the path
 of least slack, since the port budgets stand against a register's clock
 pin and reconvergence credit differs between launches (run 33). The model
 gives the latest arrival, as a top needs.
 
-The 1.2 GHz grade is not signed off. Its level ends SIGNOFF OPEN (run 36).
-The open items are the port budget items of the constraints check, the two
-locked bench runs whose LIMIT race sweep is set for a 10:1 clock ratio, and
-the netlist simulations, coverage and mutant draws that those runs stop.
-Every timing, electrical, layout, power and goal check of the level passes,
-and so do the thirteen faults.
+The 1.2 GHz grade is signed off. Its level ends SIGNOFF PASS with 30
+checks (run 37), and the faults check with the two faults added after
+that run passes 16 of 16.
+
+14 Changes in release 1.5
+=========================
+
+Release 1.5 changes one rule of the point port and the timing of the test
+controls, and both grades are laid out again. Ports, pins, outline, M9
+power pins, SRAMs and grid are those of release 1.4, and the abstract of
+each grade equals that of release 1.1 byte for byte (run 37). The GDS, the
+netlist, the SPEF, the Liberty views, the SDC and the scan chains of both
+grades are new and must replace those of release 1.4. Test patterns of
+release 1.4 do not apply.
+
+14.1 Function
+-------------
+
+A LIMIT write that reaches the compute logic in mid-record now takes effect
+there at once, also while the record's last beat is held, and a held last
+beat is decided again from the new limit (interface specification, section
+5.2). In release 1.4 such a LIMIT waited until the record had been decided,
+so a last beat held at the old limit waited for the computing batch, and
+the point then formed a batch of the old limit. A source that writes LIMIT
+only between windows sees no change. Cycle counts at the ports are
+otherwise those of release 1.4.
+
+14.2 Test-mode timing
+---------------------
+
+Mode shift now times scan_en as an input of both clocks and checks the hold
+of rst_n and ring_rst_n, which reach the registers through the bypass in
+test mode. The SDC of mode shift in the hand-off views gives scan_en an input
+delay of 0 to 4 ns on each clock, so the tester's scan enable must reach the
+block within 4 ns of the clock edge, as the scan inputs must. The worst
+slacks of these paths in the whole sign-off runs are given in the following
+table, over the endpoints whose worst path starts at the pin, from the
+sign-off's timing of mode shift (run 37). The worst hold of each reset pin
+lies at the first flop of its own synchronizer.
+
+=========== ======== ============== ============== ============== ==============
+From        Grade    Setup at SS    Hold at SS     Setup at FF    Hold at FF
+=========== ======== ============== ============== ============== ==============
+scan_en     1.0 GHz  +4170.6 ps     +84.2 ps       +5077.7 ps     +35.0 ps
+scan_en     1.2 GHz  +3742.7 ps     +110.9 ps      +4893.9 ps     +44.6 ps
+rst_n       1.0 GHz  +1646.9 ps     +50.3 ps       +1810.0 ps     +20.7 ps
+rst_n       1.2 GHz  +1735.7 ps     +24.9 ps       +1847.4 ps     +5.1 ps
+ring_rst_n  1.0 GHz  +5163.8 ps     +58.5 ps       +5580.8 ps     +18.7 ps
+ring_rst_n  1.2 GHz  +5524.0 ps     +51.4 ps       +5747.7 ps     +9.2 ps
+=========== ======== ============== ============== ============== ==============
+
+14.3 Figures against release 1.4
+--------------------------------
+
+The main figures of both grades are compared with those of release 1.4 in
+the following table, from the whole sign-off runs (runs 27 and 36 for
+release 1.4, run 37 for release 1.5).
+
+========================== ========== ========== ========== ==========
+Figure                     1.0 GHz    1.0 GHz    1.2 GHz    1.2 GHz
+                           1.4        1.5        1.4        1.5
+========================== ========== ========== ========== ==========
+Setup at SS                +33.7 ps   +25.8 ps   +33.6 ps   +15.8 ps
+Hold at FF                 +7.4 ps    +6.9 ps    +5.9 ps    +5.1 ps
+Workload power             49.49 mW   49.54 mW   60.84 mW   60.55 mW
+Leakage                    1.60 mW    1.62 mW    2.24 mW    2.06 mW
+Static drop, worse rail    0.69%      0.60%      0.53%      0.48%
+Mean clk arrival at SS     254.9 ps   241.6 ps   246.8 ps   260.0 ps
+Placed cells               82,176     82,463     87,363     87,619
+SLVT share                 3.6%       3.8%       12.5%      9.6%
+Hold buffers               1,887      2,154      1,759      2,115
+========================== ========== ========== ========== ==========

@@ -729,3 +729,39 @@ Grade    Power prediction       Power goal            Drop goal
 1.0 GHz  50.43 mW               51.1 mW (release 1.3) 0.90% (release 1.1)
 1.2 GHz  61.06 mW               62.3 mW               0.75%
 ======== ====================== ===================== ======================
+
+17 LIMIT in mid-record and release 1.5
+======================================
+
+Release 1.5 changes when a new LIMIT takes effect, times the test controls
+in shift mode, and is laid out again in both grades. Function otherwise,
+memories, pins, outline, floorplan and grid are those of release 1.4.
+
+17.1 Logic
+----------
+
+The filter holds a new LIMIT in limit_pending_q until the point port lets
+it through. The port's limit_wait is high while pt_ready is up for beat 11
+or 12, in the cycle in which a held last beat is about to be released
+(neither fill_block nor close_hold), and in the decision cycle after a last
+beat. Between the cycle that raises pt_ready for the last beat and the
+filter's decision the limit therefore stands, as CE-3 requires, and in
+every other cycle it is applied, so a last beat held at the old limit is
+decided again from the new one (interface specification, section 5.2). The
+offer of beat 11 stands for the rise of pt_ready for beat 12, because that
+rise depends on pt_valid, whose input budget would otherwise reach the
+limit registers of the filter. All terms come from registers of the port
+and of the filter.
+
+17.2 Test-mode timing
+---------------------
+
+Mode shift leaves scan_en free, with input delays of 0 to 4 ns on both
+clocks, since it reaches scan flops and clock gates of both domains. The
+reset pins keep their hold checks there, and their asynchronous bound and
+hold cut apply in mode func alone. The flow lifts that hold cut as well, so
+that its repairs cover the two paths from the pins into the first flops of
+their own synchronizers, which missed hold by up to 37 ps on the release
+1.4 layout. In test mode each pin also reaches, through the bypass, the
+synchronizer by which the other domain sees that reset, and the sign-off
+lists both as reset crossings of mode shift.

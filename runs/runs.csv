@@ -41,3 +41,6 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 36_grid_and_tree_1200,3261bcc,2,trial,86564,,,17.5,0,7.1,0,0,trial: 1.2 GHz grade with M5 straps at 2.7 um: drop 0.549% / 0.492% at densities 0.60 / 0.605 but mean clk arrival 267.5 / 288.3 ps (out of band); the tree's depth below spread clock gates flips with the placement; gate copies took the latency spread over three placements from 40 to 8 ps at the tree stage
 36_grid_and_tree_1200,854eefd,2,signoff,87363,12366.8,57.1,33.6,0,5.9,0,0,adopted for the 1.2 GHz grade: M5 straps at 2.7 um and clock gate copies; whole sign-off SIGNOFF OPEN (25 passed) on the locked rows alone with goals: drop 0.527% arrival 246.8 ps power 60.84 mW; second build at 0.605: 0.511% and 251.1 ps; every own check passes; sdc --only again refused by signoff 1.6d
 36_grid_and_tree_1200,6a28812,2,release,87363,12366.8,57.1,33.6,0,5.9,0,0,fresh clone: make signoff GRADES=1200 rebuilt the same DEF; SIGNOFF OPEN (26 passed with record 18/18) on the locked rows alone and every own check passed; the 1.0 GHz grade rebuilt to the DEF of release 1.4 in a second clone; CI passed at 6e5e252 in 28 min
+37_release_1_5,8a12d16,2,trial,87466,,,24.7,0,5.6,0,0,trial: 1.2 GHz grade with the first LIMIT wait: worst setup path from pt_valid to u_filter.limit_q and 19.2% SLVT cells; the wait was rebuilt from registers (27c14d7)
+37_release_1_5,27c14d7,2,signoff,82463,11931.2,56.4,25.8,0,6.9,0,0,1.0 GHz grade: LIMIT in mid-record and scan_en and reset pins timed in shift; whole sign-off SIGNOFF PASS (30 passed) drop 0.60% power 49.54 mW arrival 241.6 ps; faults 16 of 16 with the two new survivors as faults
+37_release_1_5,27c14d7,2,signoff,87619,12344.4,57.3,15.8,0,5.1,0,0,1.2 GHz grade: first SIGNOFF PASS (30 passed) with the locked bench passing at 0.833 ns and sdc judging every port; drop 0.48% power 60.55 mW arrival 260.0 ps; faults 16 of 16
