@@ -218,13 +218,15 @@ Reset alone  Inside the block                         At the ports              
 ============ ======================================== ================================ ========================================
 rst_n        Every bucket and both banks are emptied, pt_ready and bk_valid are 0      The ring keeps passing words. From at
              LIMIT returns to 64 and the counters are                                  most three ring cycles after the reset
-             cleared. A flush and a ring command                                       takes effect until it is seen to end,
-             still crossing are cancelled, and a                                       the node refuses the compute registers
-             point record in progress and the bucket                                   (status 1) and STATUS bit 0 reads 1. The
-             beats not yet taken are dropped.                                          counter holding register is cleared.
+             cleared. A flush and a ring command                                       takes effect until at most three ring
+             still crossing are cancelled, and a                                       cycles after it ends, the node refuses
+             point record in progress and the bucket                                   the compute registers (status 1) and
+             beats not yet taken are dropped.                                          STATUS bit 0 reads 1. The counter
+                                                                                       holding register is cleared.
 ring_rst_n   The ring node and the counter holding    ring_out_valid is 0, and words   The compute logic runs on. A command
-             register are reset.                      arriving on ring_in are lost     whose response had already left is
-                                                                                       carried out once.
+             register are reset.                      arriving on ring_in are lost,    whose response had already left is
+                                                      at the ring_clk edges that the   carried out once.
+                                                      interface specification gives
 ============ ======================================== ================================ ========================================
 
 Because a ring node in reset drops the words that reach it, a ring reset
