@@ -193,7 +193,9 @@ not traced further.
 6 Not run
 =========
 
-The release bars (`signoff run ... --release`) and a rebuild of both
-layouts in a fresh clone were not run for these layouts. CI passed at
+A fresh clone of commit f49c923 with an empty build folder rebuilt both
+grades with make final gds to the same netlists and DEFs (DEF sha256
+fa99434a at 1.0 GHz and 1a1ec618 at 1.2 GHz). The release bars (`signoff
+run ... --release`) and a sign-off of that clone were not run. CI passed at
 commit d69c1cd in a fresh clone with an empty build folder and HOME, in 36
 minutes, beside the sign-off of the 1.2 GHz level.

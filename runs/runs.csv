@@ -44,3 +44,4 @@ run,commit,digit_bits,stage,cells,cell_area_um2,utilization_pct,wns_ps,tns_ps,ho
 37_release_1_5,8a12d16,2,trial,87466,,,24.7,0,5.6,0,0,trial: 1.2 GHz grade with the first LIMIT wait: worst setup path from pt_valid to u_filter.limit_q and 19.2% SLVT cells; the wait was rebuilt from registers (27c14d7)
 37_release_1_5,27c14d7,2,signoff,82463,11931.2,56.4,25.8,0,6.9,0,0,1.0 GHz grade: LIMIT in mid-record and scan_en and reset pins timed in shift; whole sign-off SIGNOFF PASS (30 passed) drop 0.60% power 49.54 mW arrival 241.6 ps; faults 16 of 16 with the two new survivors as faults
 37_release_1_5,27c14d7,2,signoff,87619,12344.4,57.3,15.8,0,5.1,0,0,1.2 GHz grade: first SIGNOFF PASS (30 passed) with the locked bench passing at 0.833 ns and sdc judging every port; drop 0.48% power 60.55 mW arrival 260.0 ps; faults 16 of 16
+37_release_1_5,f49c923,2,release,87619,12344.4,57.3,15.8,0,5.1,0,0,fresh clone with an empty build: both grades rebuilt to the same netlists and DEFs (fa99434a and 1a1ec618); release bars not run

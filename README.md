@@ -66,9 +66,11 @@ port budgets in ns alone. Both grades were laid out again at commit 27c14d7
 and both are signed off: `signoff run` ended SIGNOFF PASS for the 1.0 GHz
 grade with 30 checks and for the 1.2 GHz grade with 30 (run 37), the first
 pass of that grade. Their hand-off views and scan chains replace those of
-release 1.4 (integration notes, section 14). The release bars (`signoff run
-... --release`) and a rebuild in a fresh clone were not run for release
-1.5. CI passed at commit d69c1cd in 36 minutes.
+release 1.4 (integration notes, section 14). In a fresh clone of commit
+f49c923 with an empty build folder both grades rebuilt to the same netlists
+and DEFs (DEF sha256 fa99434a and 1a1ec618). The release bars (`signoff run
+... --release`) were not run for release 1.5. CI passed at commit d69c1cd
+in 36 minutes.
 
 Release 1.4 is commit 104559f. It added the 1.2 GHz grade beside the 1.0
 GHz grade from one RTL. The 1.0 GHz grade was signed off and passed the
@@ -174,8 +176,8 @@ Open:
   kit. Paths through the SRAMs and the SRAM power rest on their typical-only
   view.
 - No test patterns were generated, and fault coverage is not known.
-- The release bars of release 1.5 and a rebuild of its layouts in a fresh
-  clone were not run.
+- The release bars of release 1.5 were not run, and the sign-off of its
+  fresh-clone rebuild was not run either (the rebuild gave the same DEFs).
 
 ## Building and testing
 
